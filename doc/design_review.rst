@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan of the slice was reviewed before design work by reviewers who had no part in it and
+worked from the requirements and the plan alone. A second reading of the revised plan added the
+reset and framing cases at the end of the table. Each row gives the failing case as it was shown,
+its severity, what the design does about it, and the test or run that covers it. Bench runs are
+named by their plusargs (``+test=NAME``) in the top-level testbench ``tb/kbd_slice_tb.sv``.
+A run that does not exist yet is marked as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The layer parity bit was always zero. With the offset (1+j) on every stream, T^-1 times the
+       offset is 0 modulo 1+j for every T, so with T = I and 16-QAM the search enumerated only
+       even points and every survivor fell outside the constellation.
+     - high
+     - Each stream's column is scaled by half its constellation spacing, so points have odd
+       coordinates. The engine solves (T mod 1+j) b = 1 over GF(2), and layer i enumerates
+       both-odd points where b(i) = 1 and both-even points where b(i) = 0.
+     - Model test ``tests/model/slice_model_tb.sv`` (noiseless vectors with T = I and with swaps,
+       every modulation, mixed per stream) and bench ``+test=limits``
+   * - 2
+     - Later stages read the next group's context. The word was read once at issue, and the last
+       vector of a group reached layer 1 after the next group's word had replaced it.
+     - medium
+     - Every vector carries its slot. Each stage reads its own fields by slot at a fixed cycle of
+       the K-cycle frame, and the R rows and tag halves are packed by reader.
+     - Bench ``+test=groups`` (groups of 1 to 8 vectors with alternating channels and
+       modulations, beat by beat); unit test ``tests/unit/kbd_search_tb.sv``
+   * - 3
+     - A registered ``m_axis_tready`` broke the handshake: a beat was presented and taken twice,
+       or tvalid fell without a transfer.
+     - high
+     - ``m_axis_tready`` drives the output register's load enable and the FIFO read directly,
+       within its 590 ps budget. A registered copy only returns credits.
+     - Bench ``+test=stalls`` (random and alternating tready, each beat exactly once and in
+       order); port timing in ``func`` at SS and FF
+   * - 4
+     - The search had no reciprocal of R(i,i), and the context word had no room for one.
+     - medium
+     - Each layer computes its own reciprocal from a seed table and one Newton-Raphson step
+       within the frame.
+     - Bench ``+test=limits`` (R(i,i) at both ends of its 14-bit range)
+   * - 5
+     - Eight egress credits starved issue at K = 6 (loop of about 52 cycles against 48 covered).
+     - low
+     - The egress depth is derived from the final stage counts as ceil(loop/K) + 1.
+     - Bench ``+test=workload`` checks that the output rate is one vector per K cycles over the
+       steady part
+   * - 6
+     - The kit update's ban left out flops and clock gates, so SDFHx1, ICGx1 and the only
+       asynchronous-reset flop would have remained after the ECO.
+     - high
+     - The banned list covers every cell with a logic function, sequential cells and clock gates
+       included. The reset synchronizers use scan flops with the raw reset ANDed onto the output.
+     - Banned-list script at synthesis; the ECO's banned count is not run yet
+   * - 7
+     - Banned families with no replacement (FAx1, HAxp5, MAJIxp5, three-group AOI and OAI) would
+       force a logic restructure in the ECO.
+     - medium
+     - The banned list is derived before the first synthesis, and families that lose every member
+       are kept out of synthesis from the start.
+     - Count of such instances in the synthesized netlist (``make synth``); the ECO equivalence
+       proof is not run yet
+   * - 8
+     - Units behind closed root clock gates never saw their reset, so the egress valid stayed X at
+       power-up and slot flags survived a core reset while parked.
+     - medium
+     - Every unit gate is held open while the core reset is asserted.
+     - Bench ``+test=reset_core`` (reset while parked with a held context, then a new group); the
+       four-state reset simulation is not run yet
+   * - 9
+     - The ingress FIFO reset contradicted itself: clearing it lost accepted beats, a cleared write
+       pointer made a multi-bit Gray jump, and a flop-driven tready accepted a beat after a reset
+       began.
+     - medium
+     - An ingress reset never moves the pointers. The core drains the beats that were accepted,
+       and a core reset empties the FIFO through a handshake. Both resets reach ``s_axis_tready``
+       through their synchronizers (see case 14).
+     - Bench ``+test=reset_ingress`` and ``+test=reset_core``; unit test
+       ``tests/unit/kbd_ingress_fifo_tb.sv``; sign-off crossings
+   * - 10
+     - Power and IR drop would have been judged at TT, where leakage is about seven times lower
+       than at SS.
+     - high
+     - Power is judged at SS. Cells are RVT by default, LVT where slack needs it and SLVT on the
+       tightest loops, with Vt recovery after routing.
+     - Sign-off power and IR at SS and the idle-power script; not run yet
+   * - 11
+     - The size ceiling is loose and core skew is not among the limits.
+     - high as reported
+     - Not adopted in the limits. The cell ceiling stays at twice the plan because synthesis
+       settings alone move the count by half. The planned 50,000 cells is held by the sizing rule,
+       and core skew is measured by a script of our own over every ``core_clk`` sink, macro clock
+       pins included.
+     - Cell counts in ``runs/``; the skew script is not written yet
+   * - 12
+     - At K = 9 the one-cycle frontier loop does not close with a binary tree of minimums.
+     - medium
+     - The selector is named per K (binary tree up to 8, tree of 3-input minimums at 9), and K is
+       chosen only among values whose loop closes at SS.
+     - One layer synthesized at each candidate K, loop slack recorded in ``runs/``
+   * - 13
+     - The size table left out what placement adds (macro-input and shift hold buffers, clock tree),
+       about 6,000 to 9,000 cells.
+     - medium
+     - Synthesized and placed counts are kept apart, and K is chosen on the placed total.
+     - Synthesized and placed counts side by side in ``runs/``
+   * - 14
+     - An ingress reset that falls just before an ``ingress_clk`` edge, while it gated tready and
+       the write enable, could set some write-pointer bits and not others (0111 becoming 1111).
+     - high
+     - The ingress reset reaches ``s_axis_tready``, the write enable and every surviving flop only
+       through its synchronizer, for assertion as well as release. The reset starts at that edge.
+     - Unit test ``tests/unit/kbd_ingress_fifo_tb.sv``; bench ``+test=reset_ingress``
+   * - 15
+     - After a reset in mid-group, the rest of the old group was parsed as a new group (vectors
+       taken as a channel matrix).
+     - high
+     - After either reset the parser discards beats until a configuration beat, and the interface
+       specification requires the source to send one before its next group.
+     - Bench ``+test=reset_ingress`` and ``+test=reset_core``
+   * - 16
+     - After a short core reset, ``s_axis_tready`` rose before the write side knew of the flush,
+       and the beat accepted then was discarded by the pointer alignment.
+     - medium
+     - ``s_axis_tready`` stays low from the ingress side's sight of the core reset until the
+       pointers are aligned.
+     - Unit test ``tests/unit/kbd_ingress_fifo_tb.sv``; bench ``+test=reset_core``
+   * - 17
+     - The decoder could not tell whether a truncated group's closing beat held a vector.
+     - medium
+     - A group that ends short is always closed by a separate beat with no vector, all LLR fields
+       zero and the truncation flag set.
+     - Bench ``+test=reset_ingress``
