@@ -26,8 +26,14 @@ package kbd_pkg;
   localparam int SLOT_W = 8;
   localparam int COUNT_W = 12;
   localparam int MAX_ITERATIONS = 24;
-  localparam int EGRESS_DEPTH = 8;           // ceil(issue-to-credit loop / KBEST) + 1
-  localparam int CREDIT_W = 4;
+
+  // CREDIT LOOP
+  // Issue to the last candidate of layer 1 is 4K + 54 + pad cycles, the pad aligning layer 1's
+  // output to the frame; the LLR unit and egress return the credit K + 19 cycles after candidate 0.
+  localparam int SEARCH_PAD = (KBEST - (55 % KBEST)) % KBEST;
+  localparam int CREDIT_LOOP = 4 * KBEST + 74 + SEARCH_PAD;
+  localparam int EGRESS_DEPTH = (CREDIT_LOOP + KBEST - 1) / KBEST + 1;
+  localparam int CREDIT_W = (EGRESS_DEPTH < 16) ? 4 : 5;
 
   // MODULATION CODES
   localparam logic [1:0] MOD_QPSK = 2'd0;
