@@ -347,13 +347,13 @@ module kbd_slice
     .search_clk  (search_clk),
     .llr_clk     (llr_clk),
     .egress_clk  (egress_clk),
-    .parser_on   (parser_on),
-    .reduce_on   (reduce_on),
-    .ctx_on      (ctx_on),
-    .stage_on    (stage_on),
-    .search_on   (search_on),
-    .llr_on      (llr_on),
-    .egress_on   (egress_on)
+    .parser_clock_on (parser_on),
+    .reduce_clock_on (reduce_on),
+    .ctx_clock_on (ctx_on),
+    .stage_clock_on (stage_on),
+    .search_clock_on (search_on),
+    .llr_clock_on (llr_on),
+    .egress_clock_on (egress_on)
   );
 
   // Chains are stitched after placement; until then the outputs stay low.

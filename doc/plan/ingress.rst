@@ -1,0 +1,287 @@
+Ingress, buffers and clock gating
+---------------------------------
+
+Every beat of the ingress stream passes one asynchronous FIFO (``kbd_ingress_fifo``) into the
+core clock. The parser (``kbd_parser``) reads the FIFO head, keeps the configuration, collects
+the three channel beats of a group in a one-group H buffer and writes each vector into the
+staging buffer (``kbd_staging``). When a group's matrix is complete it assigns the group's slot,
+presents the matrix to the reduction engine and appends a descriptor for the search. The
+reduction engine writes each group's context into the context store (``kbd_context_store``), and
+the search reads staging and the context store at fixed cycles of its frame. The clock controller
+(``kbd_clock_ctrl``) gates each core unit at the clock root. Ports and packet formats are in the
+interface specification, and this chapter gives the structure and the numbers behind it.
+
+Ingress FIFO
+~~~~~~~~~~~~
+
+The FIFO holds 8 entries of 130 bits (``{tlast, tuser, tdata}``) in flops written only by
+``ingress_clk``, so synthesis gates the storage clock with the write enable. The write and read
+pointers are 4-bit counters with Gray copies, and each Gray copy crosses through a two-flop
+synchronizer (``kbd_bit_sync``). The core side runs on the ungated ``core_clk`` and keeps the head
+in a 130-bit register, which it loads from storage whenever the head is empty or popped. The
+pointer advances when an entry moves into the head register.
+
+``s_axis_tready`` is a flop of the ingress side ANDed with the synchronised ingress reset, which
+is also a flop. It is low when the FIFO is full as seen through the synchronised read pointer,
+during either reset handshake and while the ingress reset is asserted.
+
+The pointer round trip sets the depth. A write reaches the core through the synchronizer in at
+most 3 core cycles (3.5 ns), the head register takes it one cycle later, and the read pointer
+comes back in at most 3 ingress cycles (12.2 ns) plus one cycle to update the ready flop. That is
+about 22 ns, or 5.4 ingress cycles, so 8 entries let the source send a beat every ingress cycle
+while the parser keeps up.
+
+These signals cross between the clocks, each from a flop:
+
+=====================  ===============  ===================================================
+Signal                 Direction        Use
+=====================  ===============  ===================================================
+``write_gray[3:0]``    ingress to core  write pointer
+``read_gray[3:0]``     core to ingress  read pointer
+``flush_request``      core to ingress  core reset handshake, set by the core reset
+``flush_ack``          ingress to core  write pointer frozen and cleared
+``cut_request``        ingress to core  ingress reset handshake, set by the ingress reset
+``cut_ack``            core to ingress  cut marker taken
+storage entries        ingress to core  read only when the write pointer has passed the
+                                        synchronizer, so stable for two core cycles
+=====================  ===============  ===================================================
+
+Each crossing, the storage-to-head path included, takes a ``set_max_delay`` of one core period
+with ``set_false_path -hold``, because the protocol and not the clock relation holds the data.
+
+Resets
+~~~~~~
+
+Both resets come through ``kbd_reset_sync``, two plain flops that sample the raw reset. The core
+domain uses ``rst_n_async``, the raw reset ANDed with the synchronised one, so the core reset
+asserts at once and is released after two edges. The ingress domain uses ``rst_n_sync`` alone for
+assertion and release. The raw ingress reset therefore reaches no surviving flop, no write enable
+and not ``s_axis_tready``, and a reset edge close to a clock edge cannot set some pointer bits and
+not others. The ingress reset starts at the edge at which ``rst_n_sync`` falls.
+
+No flop has a reset of its own beyond these tables. The core reset is synchronous everywhere,
+and every unit clock gate is held open while it is asserted.
+
+=========================  ==================================  ==================================
+Item                       Ingress reset alone                 Core reset alone
+=========================  ==================================  ==================================
+Clears                     ready flop, flush handshake state   every core flop: read pointer (to
+                           and acknowledge                     0), head register, cut state,
+                                                               parser, H buffer, descriptors,
+                                                               slot counter, staging pointers,
+                                                               write registers, commit count and
+                                                               all other units
+Sets                       cut request                         flush request
+Keeps                      write pointer, storage, read        macro contents, FIFO storage and
+                           pointer synchronizer                the whole ingress side
+Shortest legal pulse       1 ingress cycle                     2 core cycles
+First accepted beat        about 5 ingress cycles after        about 55 ns after ``core_rst_n``
+                           ``rst_n_sync`` rises (empty FIFO,   rises (bench minimum 55 ns)
+                           bench minimum 20.3 ns)
+=========================  ==================================  ==================================
+
+A core pulse of two cycles is the minimum because the synchroniser then holds ``core_reset`` for
+at least three edges. The enable flops catch the first, and every gated unit sees at least two.
+An ingress pulse of one cycle is caught by the synchroniser's first flop. A shorter one may be
+missed, and that is the same as no reset, because nothing else samples ``ingress_rst_n``.
+
+**Ingress reset alone.** From the edge at which ``rst_n_sync`` falls, ``s_axis_tready`` is low
+and the write pointer cannot move. One edge later the ingress side raises ``cut_request``. The
+pointer has then been still for one ingress cycle, longer than the synchronizer delay on the core
+side, so the core records the synchronised write pointer as the cut position. When its read
+pointer reaches that position it loads a cut marker into the head register (``rd_cut`` = 1, data
+zero), popped like an entry, and raises ``cut_ack``. The ingress side drops the request, waits
+for the acknowledge to fall and only then lets ``s_axis_tready`` rise, so each cut completes its
+four phases before the next beat. A second ingress reset before that point gives a second cut at
+the same position, which the core merges with the first or presents as a second marker. Either
+is harmless, since the parser is then already discarding.
+
+The beats accepted before the reset stay in the FIFO and the core reads them in order before the
+marker. On popping the marker the parser closes the group in progress, which then ends short with
+a closing beat, also when its last accepted vector has already left.
+
+**Core reset alone.** The reset sets ``flush_request``, which stays high after the reset until the
+handshake completes, however short the reset. At the edge where the ingress side sees the request
+it lowers ``s_axis_tready`` and clears its write pointer to 0, discarding every entry. One cycle
+later it raises ``flush_ack``. The core, whose read pointer the reset cleared, sets the read
+pointer to the synchronised write pointer (0) and drops the request. The ingress side drops the
+acknowledge and raises ``s_axis_tready`` only when it sees the request low, so ``s_axis_tready``
+stays low from the ingress side's sight of the reset until the pointers are aligned, and no beat
+accepted after that point is lost. The core reads nothing until it sees the acknowledge fall.
+
+Beats accepted before the ingress side sees the request are discarded: those not yet read when the
+reset asserted, and those accepted in the at most 4 ingress cycles that the request takes to
+arrive. The parser then discards up to the next configuration beat.
+
+The core ignores the acknowledge for 31 cycles after its reset ends. A core reset that starts
+just after a previous flush has dropped its request could otherwise see that flush's acknowledge
+before it has fallen. The ingress side cannot take a beat until two cycles after it drops the
+acknowledge, so the stale acknowledge would pair with a write pointer that has not moved. The
+blanking covers the case where a metastable sample reorders the two by one core cycle, which the
+RTL bench cannot reach.
+
+**Power-up.** Both resets are asserted with both clocks running, and ``core_rst_n`` falls at least
+4 ingress cycles before ``ingress_rst_n`` rises. The write pointer has no reset, so it is unknown
+until the first flush clears it. The ingress reset defines the flush handshake state, the core
+reset starts the flush, and the flush then defines both pointers. A four-state run of the FIFO
+bench checks that ``s_axis_tready``, ``rd_valid`` and both pointers are known after power-up.
+
+Parser and H buffer
+~~~~~~~~~~~~~~~~~~~
+
+The parser is a four-state machine on the FIFO head:
+
+=============  =========================================================================
+State          Action
+=============  =========================================================================
+DISCARD        drop beats up to a configuration beat (after either reset, a cut marker or
+               a configuration with a reserved code)
+CHANNEL        take channel beats 1 to 3 into the H buffer
+VECTORS        take vectors into the vector register for staging, count them
+SKIP           drop beats up to and including one with tlast (after a group whose size was
+               reached without tlast, or a size-0 group without tlast)
+=============  =========================================================================
+
+A configuration beat is taken in every state. It closes a group in VECTORS, drops a partial
+matrix in CHANNEL, and leads to CHANNEL, or to DISCARD if any stream has the reserved code. The
+outcome of every malformed input is listed in the interface specification.
+
+The H buffer holds one 384-bit matrix with the group's modulation byte, scale and slot. The parser
+takes the first channel beat of a group only when the buffer is empty, and the third only when
+the descriptor queue has room. The third beat sets ``h_valid``, assigns the slot (the group
+sequence number modulo 256) and appends the descriptor with ``desc_count`` equal to the group
+size. Vectors go through a one-entry register to staging, so the parser writes at most one
+vector every two cycles, against one ingress beat every 3.5 core cycles.
+
+The open group's descriptor is changed in place. A group that ends short gets ``desc_count``
+equal to the vectors taken and ``desc_trunc`` = 1. A group that ends early with tlast on a vector
+gets ``desc_count`` equal to the vectors taken in the cycle that the last vector enters the
+vector register, before it can reach staging, so the search marks that vector as last and needs
+no closing beat. A group cut on its third channel beat is appended with ``desc_count`` = 0 and
+``desc_trunc`` = 1.
+
+Descriptor queue and slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue holds 4 descriptors in flops. A group's descriptor is appended when its matrix
+completes and popped by the search after the group's last vector or closing beat is issued. For
+the reduction to run ahead without stalling the parser, the queue must hold:
+
+- the group that the search is issuing,
+- one group reduced and waiting for the search,
+- the group in reduction,
+- the group in the H buffer.
+
+That is 4. A longer queue would not help, because the one-group H buffer already stops the parser
+at the next group's matrix.
+
+Slots can never wrap onto a live slot. A slot is live from its assignment until the LLR unit's
+last read of it. At most 4 groups hold descriptors, and once popped a group still has vectors in
+the pipeline for at most the credit loop L = 4K + 74 + pad cycles (103 at K = 6). The search
+issues at most one vector or closing beat a frame, so at most ceil(L/K) + 1 = 19 popped groups
+are still live at K = 6. That gives at most 23 live slots, against 256.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+Staging is a 256-entry FIFO of 96-bit vectors in ``fakeram_256x64`` (bits 63:0) and
+``fakeram7_256x32`` (bits 95:64), addressed together. The search pops at most once a frame with no
+handshake. A pop in cycle t reads the macros in cycle t, captures the data at the end of t+1 and
+shows it on ``rd_data`` in t+2. A write from the parser goes into a skid register and reaches the
+macros in the next cycle without a pop, so the pop always wins. The ingress carries at most
+10.6 / 4.07 = 2.6 beats in a frame at K = 9, so the macros see at most 3 writes and 1 read in a
+frame of 6 to 9 cycles, and a write waits at most one cycle. When 256 vectors are stored the skid
+register holds and the parser stops.
+
+``rd_valid`` is a flop that is high while at least one vector is stored. ``busy`` covers the skid
+register and a read whose capture is pending. The read capture relies on the search's clock term
+in the staging enable.
+
+Context store
+~~~~~~~~~~~~~
+
+Six ``fakeram_256x128`` macros hold one context word per slot, beat m in macro m. Each macro has a
+write register in its channel and a capture register beside it. Read enables are muxed per macro
+by the frame schedule:
+
+=======  =======================  ==========================
+Macro    Readers                  Frame cycles
+=======  =======================  ==========================
+0 to 2   rotation                 0
+3        layer 4, layer 1, LLR    1, 2, 3
+4        layer 3, layer 2, LLR    1, 2, 3
+5        LLR                      3
+=======  =======================  ==========================
+
+A read in cycle t shows its data in cycle t+2 and holds it until the macro's next read. A read
+always wins, and a write waits in its register for a cycle with no read on that macro, which is
+at most 3 cycles on macros 3 and 4. ``wr_ready`` is low only while the addressed macro's register
+is full. An assertion checks that no two readers use macro 3 or 4 in one cycle. A macro's chip
+enable is low unless it reads or writes.
+
+``commit_count`` counts slots whose six beats are all in the macros. Beats drain in any order, so
+each macro counts its writes modulo 4 and the count advances when every macro is ahead of it.
+Because the reduction writes macros 0 to 5 in order, no macro gets more than three slots ahead of
+the count, which modulo 4 can tell apart.
+
+Clock gating
+~~~~~~~~~~~~
+
+Seven ``kbd_clock_gate`` cells, each an ``ICGx2_ASAP7_75t_R`` with its test enable on
+``scan_en``, gate the parser, reduction, context store, staging, search, LLR and egress clocks.
+Each enable is a flop beside its gate, loaded one cycle ahead:
+
+================  =========================================================
+Enable            Next value
+================  =========================================================
+parser            reset, parser busy, FIFO valid
+reduce            reset, reduce busy, ``h_valid``
+search            reset, search busy (S)
+ctx               reset, ctx busy, reduce busy, S
+stage             reset, stage busy, parser busy, S
+llr               reset, llr busy, S
+egress            reset, egress busy, llr busy
+================  =========================================================
+
+The reset term holds every gate open during a core reset. The context store, staging and the LLR
+unit run whenever the search runs, which keeps their fixed-cycle reads safe.
+
+The wake-up latency is one cycle: a request that appears in cycle c loads the enable at the end
+of c, and the unit's first gated edge is at the end of c+1. The units AND every valid and every
+pop or ready they send with their own ``clock_on``, so a transfer happens only at an edge that
+both clocks pass.
+
+Verification
+~~~~~~~~~~~~
+
+Each unit has a self-checking bench in ``tests/unit``, run in the Verilator simulator by
+``tests/unit/run.sh NAME SEED`` with random initial state. The SRAM and clock-gate models in
+``tests/models`` stand in for the kit's cells. Each bench was also run on a copy of its unit with
+one fault put in, or with a wrong expectation, and failed as it should.
+
+=======================  =======================================================  ============
+Bench                    Cases                                                    Result
+=======================  =======================================================  ============
+``kbd_ingress_fifo``     power-up, a one-cycle ingress reset in traffic, each     pass on 8
+                         reset with the FIFO full and empty, short core resets    seeds and in
+                         with a beat offered in the first cycle, resets just      four states
+                         after a flush, overlapping and random resets, drifting
+                         clock phase
+``kbd_parser``           every malformed input, a cut marker in each state, a     pass on 5
+                         reset in mid-group followed by the old group's vectors,  seeds
+                         full H buffer, descriptor queue and staging, the
+                         largest group, random gating of its clock
+``kbd_staging``          read-write collisions, full buffer, frame lengths 6 to   pass on 3
+                         9                                                        seeds
+``kbd_context_store``    reads by the frame schedule while writes wait, commit    pass on 3
+                         count, idle with contexts held                           seeds
+``kbd_clock_ctrl``       enable equations, gated edges against ``clock_on``,      pass
+                         gates open in reset, wake-up latency, scan enable
+=======================  =======================================================  ============
+
+Faults put in, each caught by its bench: ``s_axis_tready`` left high during the flush, the
+synchronised reset left out of ``s_axis_tready``, the flush clear of the write pointer left out
+(caught only by the four-state run), the parser starting in CHANNEL after reset, no truncation
+flag on a short group, a cut marker ignored in mid-group, writes given priority over reads in
+staging and in the context store. Removing the acknowledge blanking was not caught, for the
+reason given under Resets.

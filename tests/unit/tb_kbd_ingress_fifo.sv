@@ -1,0 +1,398 @@
+`timescale 1ps/1ps
+
+module tb_kbd_ingress_fifo;
+  import kbd_pkg::*;
+
+  int INGRESS_PERIOD = 4069;
+  int CORE_PERIOD = 1176;
+
+  initial begin
+    void'($value$plusargs("ingress_period=%d", INGRESS_PERIOD));
+    void'($value$plusargs("core_period=%d", CORE_PERIOD));
+  end
+
+  // CLOCKS AND RESETS
+  logic ingress_clk = 1'b0;
+  logic core_clk = 1'b0;
+  logic ingress_rst_n = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ingress_rst_n_sync;
+  logic core_rst_n_async;
+  logic core_reset;
+
+  // Both clocks wander by a few picoseconds a half period so that their phase drifts.
+  always begin
+    #(INGRESS_PERIOD / 2 + $urandom_range(0, 3));
+    ingress_clk = ~ingress_clk;
+  end
+
+  always begin
+    #(CORE_PERIOD / 2 + $urandom_range(0, 2));
+    core_clk = ~core_clk;
+  end
+
+  kbd_reset_sync u_ingress_reset (
+    .clk(ingress_clk),
+    .rst_n_raw(ingress_rst_n),
+    .rst_n_sync(ingress_rst_n_sync),
+    .rst_n_async()
+  );
+
+  kbd_reset_sync u_core_reset (
+    .clk(core_clk),
+    .rst_n_raw(core_rst_n),
+    .rst_n_sync(),
+    .rst_n_async(core_rst_n_async)
+  );
+
+  assign core_reset = ~core_rst_n_async;
+
+  // DUT
+  logic [AXIS_W-1:0] s_axis_tdata;
+  logic s_axis_tuser;
+  logic s_axis_tlast;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic rd_valid;
+  logic rd_cut;
+  logic [FIFO_W-1:0] rd_data;
+  logic rd_pop;
+
+  kbd_ingress_fifo u_dut (
+    .ingress_clk(ingress_clk),
+    .ingress_rst_n_sync(ingress_rst_n_sync),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .core_clk(core_clk),
+    .core_reset(core_reset),
+    .rd_valid(rd_valid),
+    .rd_cut(rd_cut),
+    .rd_data(rd_data),
+    .rd_pop(rd_pop)
+  );
+
+  // SCOREBOARD
+  // An expected event is a beat, or a cut marker (bit FIFO_W set).
+  logic [FIFO_W:0] expected [$];
+  int errors = 0;
+  int accepted = 0;
+  int delivered = 0;
+  int markers = 0;
+  int flushes = 0;
+  int ingress_resets = 0;
+  bit marker_allowed = 1'b0;
+  bit corrupt_check = 1'b0;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR %0t: %s", $time, text);
+  endtask
+
+  // SOURCE
+  int offer_percent = 80;
+  int pop_percent = 70;
+  int sequence_number = 0;
+  bit last_sync = 1'b0;
+  bit cut_since_beat = 1'b0;
+  logic [3:0] write_before;
+  bit reset_before = 1'b0;
+  realtime release_time [2];
+  bit waiting_first [2] = '{1'b0, 1'b0};
+  bit flushed_since_release = 1'b0;
+  realtime first_latency_min [2] = '{1.0e12, 1.0e12};
+  realtime first_latency_max [2] = '{0.0, 0.0};
+
+  // Kind 0 is an ingress reset, kind 1 a core reset, whose first kept beat follows its flush.
+  task automatic note_first(input int kind);
+    realtime latency;
+    latency = $realtime - release_time[kind];
+    if (latency < first_latency_min[kind])
+      first_latency_min[kind] = latency;
+    if (latency > first_latency_max[kind])
+      first_latency_max[kind] = latency;
+    waiting_first[kind] = 1'b0;
+  endtask
+
+  function automatic logic [FIFO_W-1:0] make_beat(input int number);
+    logic [FIFO_W-1:0] beat;
+    beat = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    beat[31:0] = number;
+    return beat;
+  endfunction
+
+  initial begin
+    s_axis_tvalid = 1'b0;
+    {s_axis_tlast, s_axis_tuser, s_axis_tdata} = '0;
+  end
+
+  always @(posedge ingress_clk) begin
+    // observe before this edge's updates
+    if (!ingress_rst_n_sync && s_axis_tready)
+      fail("tready high while the synchronised ingress reset is asserted");
+    if (reset_before && u_dut.write_count != write_before)
+      fail("write pointer moved during the ingress reset");
+    reset_before = !ingress_rst_n_sync;
+    write_before = u_dut.write_count;
+
+    if (s_axis_tvalid && s_axis_tready) begin
+      expected.push_back({1'b0, s_axis_tlast, s_axis_tuser, s_axis_tdata});
+      cut_since_beat = 1'b0;
+      accepted++;
+      if (waiting_first[0])
+        note_first(0);
+      if (waiting_first[1] && flushed_since_release)
+        note_first(1);
+    end
+
+    // A flush discards every beat not yet read, including one taken at this edge.
+    if (u_dut.flush_seen) begin
+      expected.delete();
+      marker_allowed = 1'b1;
+      cut_since_beat = 1'b0;
+      flushes++;
+      flushed_since_release = 1'b1;
+    end
+
+    // A second cut with no beat between may be merged with the first, so only one is required.
+    if (!ingress_rst_n_sync && last_sync) begin
+      if (!cut_since_beat)
+        expected.push_back({1'b1, {FIFO_W{1'b0}}});
+      cut_since_beat = 1'b1;
+      ingress_resets++;
+    end
+    if (ingress_rst_n_sync && !last_sync) begin
+      release_time[0] = $realtime;
+      waiting_first[0] = 1'b1;
+    end
+    last_sync = ingress_rst_n_sync;
+
+    // drive
+    if (!s_axis_tvalid || s_axis_tready) begin
+      if ($urandom_range(1, 100) <= offer_percent) begin
+        s_axis_tvalid <= 1'b1;
+        {s_axis_tlast, s_axis_tuser, s_axis_tdata} <= make_beat(sequence_number);
+        sequence_number++;
+      end
+      else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // SINK
+  logic pop_enable = 1'b0;
+  assign rd_pop = rd_valid & pop_enable & ~core_reset;
+
+  always @(posedge core_clk) begin
+    if (rd_pop) begin
+      if (rd_cut) begin
+        markers++;
+        if (rd_data != '0)
+          fail("cut marker with nonzero data");
+        if (expected.size() > 0 && expected[0][FIFO_W]) begin
+          void'(expected.pop_front());
+          marker_allowed = 1'b1;
+        end
+        else if (!marker_allowed) begin
+          fail("unexpected cut marker");
+        end
+      end
+      else begin
+        delivered++;
+        if (expected.size() == 0) begin
+          fail($sformatf("beat %0d read with nothing expected", rd_data[31:0]));
+        end
+        else if (expected[0][FIFO_W]) begin
+          fail($sformatf("beat %0d read where a cut marker was expected", rd_data[31:0]));
+          void'(expected.pop_front());
+        end
+        else begin
+          if (expected[0][FIFO_W-1:0] != rd_data || corrupt_check)
+            fail($sformatf("beat %0d read, beat %0d expected", rd_data[31:0], expected[0][31:0]));
+          void'(expected.pop_front());
+        end
+        marker_allowed = 1'b0;
+      end
+    end
+    pop_enable <= ($urandom_range(1, 100) <= pop_percent);
+  end
+
+  // STIMULUS
+  task automatic ingress_pulse(input int cycles);
+    #($urandom_range(1, INGRESS_PERIOD - 1));
+    ingress_rst_n = 1'b0;
+    #(cycles * INGRESS_PERIOD);
+    ingress_rst_n = 1'b1;
+  endtask
+
+  task automatic core_pulse(input int cycles);
+    #($urandom_range(1, CORE_PERIOD - 1));
+    core_rst_n = 1'b0;
+    #(cycles * CORE_PERIOD);
+    core_rst_n = 1'b1;
+    release_time[1] = $realtime;
+    waiting_first[1] = 1'b1;
+    flushed_since_release = 1'b0;
+  endtask
+
+  task automatic run_for(input int nanoseconds);
+    #(nanoseconds * 1000);
+  endtask
+
+  task automatic drain;
+    int saved_offer;
+    int saved_pop;
+    saved_offer = offer_percent;
+    saved_pop = pop_percent;
+    offer_percent = 0;
+    pop_percent = 100;
+    run_for(400);
+    if (expected.size() != 0)
+      fail($sformatf("%0d events left after draining", expected.size()));
+    offer_percent = saved_offer;
+    pop_percent = saved_pop;
+  endtask
+
+  task automatic directed(input string name);
+    $display("phase %s at %0t", name, $time);
+  endtask
+
+  initial begin
+    if ($test$plusargs("corrupt"))
+      corrupt_check = 1'b1;
+
+    // power-up with both resets, core released first
+    run_for(60);
+    core_rst_n = 1'b1;
+    run_for(40);
+    ingress_rst_n = 1'b1;
+    run_for(2000);
+    if ($isunknown({s_axis_tready, rd_valid, rd_cut, u_dut.write_count, u_dut.read_count}))
+      fail("control or pointer unknown after power-up");
+    drain();
+
+    directed("ingress reset, one cycle, mid-traffic");
+    repeat (20) begin
+      run_for($urandom_range(20, 200));
+      ingress_pulse(1);
+    end
+    drain();
+
+    directed("ingress reset with the FIFO full");
+    pop_percent = 0;
+    run_for(300);
+    ingress_pulse(3);
+    run_for(300);
+    pop_percent = 70;
+    drain();
+
+    directed("ingress reset with the FIFO empty");
+    offer_percent = 0;
+    run_for(200);
+    ingress_pulse(2);
+    offer_percent = 100;
+    run_for(400);
+    offer_percent = 80;
+    drain();
+
+    directed("short core reset, mid-traffic, first-cycle access");
+    offer_percent = 100;
+    repeat (20) begin
+      run_for($urandom_range(20, 200));
+      core_pulse(2);
+    end
+    offer_percent = 80;
+    drain();
+
+    directed("core reset with the FIFO full");
+    pop_percent = 0;
+    run_for(300);
+    core_pulse(10);
+    run_for(200);
+    pop_percent = 70;
+    drain();
+
+    directed("core reset just after a flush ends");
+    offer_percent = 100;
+    repeat (150) begin
+      core_pulse(2);
+      wait (u_dut.core_state == 2'd1);
+      #($urandom_range(0, 16 * CORE_PERIOD));
+      core_pulse(2);
+      run_for($urandom_range(60, 200));
+    end
+    offer_percent = 80;
+    drain();
+
+    directed("core reset while the old acknowledge is in flight");
+    offer_percent = 100;
+    repeat (60) begin
+      core_pulse(2);
+      wait (u_dut.flush_state == 2'd2);
+      wait (u_dut.flush_state == 2'd0);
+      #($urandom_range(0, 6 * CORE_PERIOD));
+      if (u_dut.core_state != 2'd2)
+        core_rst_n = 1'b0;
+      #(2 * CORE_PERIOD);
+      core_rst_n = 1'b1;
+      run_for($urandom_range(100, 200));
+    end
+    offer_percent = 80;
+    drain();
+
+    directed("ingress reset just after a flush ends");
+    repeat (10) begin
+      core_pulse(2);
+      wait (u_dut.core_state == 2'd1);
+      #($urandom_range(0, 8 * CORE_PERIOD));
+      ingress_pulse(1);
+      run_for(300);
+    end
+    drain();
+
+    directed("overlapping resets");
+    repeat (10) begin
+      fork
+        core_pulse($urandom_range(2, 20));
+        begin
+          #($urandom_range(0, 30000));
+          ingress_pulse($urandom_range(1, 5));
+        end
+      join
+      run_for($urandom_range(100, 400));
+    end
+    drain();
+
+    directed("random");
+    repeat (200) begin
+      offer_percent = $urandom_range(20, 100);
+      pop_percent = $urandom_range(0, 100);
+      run_for($urandom_range(10, 300));
+      case ($urandom_range(0, 3))
+        0: ingress_pulse($urandom_range(1, 4));
+        1: core_pulse($urandom_range(2, 6));
+        default: begin
+        end
+      endcase
+    end
+    offer_percent = 80;
+    pop_percent = 70;
+    drain();
+
+    $display("accepted %0d, delivered %0d, markers %0d, ingress resets %0d, flushes %0d",
+             accepted, delivered, markers, ingress_resets, flushes);
+    $display("first accepted beat after the synchronised ingress reset ends: %0.1f to %0.1f ns",
+             first_latency_min[0] / 1000.0, first_latency_max[0] / 1000.0);
+    $display("first kept beat after a core reset release: %0.1f to %0.1f ns",
+             first_latency_min[1] / 1000.0, first_latency_max[1] / 1000.0);
+    if (errors != 0 || delivered == 0)
+      $fatal(1, "FAIL tb_kbd_ingress_fifo: %0d errors", errors);
+    $display("PASS tb_kbd_ingress_fifo");
+    $finish;
+  end
+
+endmodule
