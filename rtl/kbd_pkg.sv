@@ -77,6 +77,7 @@ package kbd_pkg;
   localparam int TAGA_PARITY4 = 1;
   localparam int TAGA_MOD = 2;               // 8 bits, as in the configuration beat
   localparam int TAGA_CAP = 10;
+  localparam int TAGA_TBOUND = 11;           // reduction stopped at the T bound
   localparam int TAGB_PARITY2 = 0;
   localparam int TAGB_PARITY3 = 1;
   localparam int TAGB_SCALE = 2;             // 8 bits
