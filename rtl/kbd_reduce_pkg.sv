@@ -21,7 +21,6 @@ package kbd_reduce_pkg;
   localparam logic signed [CORDIC_W-1:0] CORDIC_START = 34'sd149081;
   localparam int MAX_MU = 31;
   localparam int MAX_T = 7;
-  localparam int TAGA_TBOUND = TAGA_CAP + 1; // T bound stop, spare bit of tag half A
 
   // COEFFICIENT SOURCES
   typedef enum logic [3:0] {
