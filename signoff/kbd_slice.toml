@@ -1,0 +1,55 @@
+include = "signoff/kbd_slice.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/kbd_slice.v"
+def = "build/flow/final/kbd_slice.def"
+gds = "build/flow/final/kbd_slice.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/kbd_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kbd_slice_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.write_gray", "u_ingress_fifo.read_gray", "u_ingress_fifo.flush_request", "u_ingress_fifo.flush_ack", "u_ingress_fifo.cut_request", "u_ingress_fifo.cut_ack"]
+reason = "Gray pointers of the ingress FIFO and the levels of the flush and cut handshakes, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.storage"]
+reason = "FIFO words are read only after the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ingress_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-flop synchroniser of its own clock"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
+
+# POWER
+[power]
+workload = "test=workload"
