@@ -10,6 +10,9 @@ module kbd_layer_enum
   input  logic [2:0]        imag_select,     // one-hot b
   input  logic [DIST_W-1:0] real_dist [3],   // D + Er(a)
   input  logic [DIST_W-1:0] imag_dist [3],   // Ei(b)
+  input  logic              restart,         // first child of a new parent instead
+  input  logic [DIST_W-1:0] restart_real,
+  input  logic [DIST_W-1:0] restart_imag,
   output logic [DIST_W-1:0] distance
 );
 
@@ -39,6 +42,10 @@ module kbd_layer_enum
     for (int index = 0; index < 3; index++) begin
       real_term = real_term | ({DIST_W{real_select[index]}} & real_dist[index]);
       imag_term = imag_term | ({DIST_W{imag_select[index]}} & imag_dist[index]);
+    end
+    if (restart) begin
+      real_term = restart_real;
+      imag_term = restart_imag;
     end
     sum = {1'b0, real_term} + {1'b0, imag_term};
     distance = sum[DIST_W] ? {DIST_W{1'b1}} : sum[DIST_W-1:0];

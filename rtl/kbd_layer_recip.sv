@@ -11,31 +11,29 @@ module kbd_layer_recip
 
   logic [2:0] step;
 
-  logic [12:0] mantissa;
+  logic [7:0]  factor;       // x0 from the seed table
+  logic [12:0] operand;      // the mantissa, then 2^21 - t scaled
   logic [3:0]  shift_0;
   logic        zero_0;
 
-  logic [7:0]  x0_1;
   logic [20:0] t_1;
   logic [3:0]  shift_1;
   logic        zero_1;
 
-  logic [7:0]  x0_2;
-  logic [12:0] e_2;
   logic [3:0]  shift_2;
   logic        zero_2;
 
   logic [3:0]  leading;
   logic [12:0] normalised;
   logic [7:0]  seed;
-  logic [20:0] x1_product;
+  logic [20:0] product;
 
   // STEP STROBES
   always_ff @(posedge clk) begin
     step <= {step[1:0], start};
   end
 
-  // NORMALISE
+  // NORMALISE AND SEED
   always_comb begin
     leading = 4'd0;
     for (int bit_index = 0; bit_index < 13; bit_index++) begin
@@ -46,17 +44,8 @@ module kbd_layer_recip
     normalised = diagonal << (4'd12 - leading);
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      mantissa <= normalised;
-      shift_0 <= leading;
-      zero_0 <= (diagonal == 13'd0);
-    end
-  end
-
-  // SEED AND FIRST PRODUCT
   always_comb begin
-    case (mantissa[11:8])
+    case (normalised[11:8])
       4'd0: seed = 8'd248;
       4'd1: seed = 8'd234;
       4'd2: seed = 8'd221;
@@ -77,9 +66,28 @@ module kbd_layer_recip
   end
 
   always_ff @(posedge clk) begin
+    if (start) begin
+      factor <= seed;
+      shift_0 <= leading;
+      zero_0 <= (diagonal == 13'd0);
+    end
+  end
+
+  // The operand is the mantissa for the first product and 2^21 - t, scaled, for the second.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      operand <= normalised;
+    end else if (step[1]) begin
+      operand <= 13'((22'h200000 - {1'b0, t_1}) >> 8);
+    end
+  end
+
+  // One multiplier serves both products, m x0 in step 0 and x0 e in step 2.
+  assign product = factor * operand;
+
+  always_ff @(posedge clk) begin
     if (step[0]) begin
-      x0_1 <= seed;
-      t_1 <= mantissa * seed;
+      t_1 <= product;
       shift_1 <= shift_0;
       zero_1 <= zero_0;
     end
@@ -88,19 +96,15 @@ module kbd_layer_recip
   // TWO MINUS PRODUCT
   always_ff @(posedge clk) begin
     if (step[1]) begin
-      x0_2 <= x0_1;
-      e_2 <= 13'((22'h200000 - {1'b0, t_1}) >> 8);
       shift_2 <= shift_1;
       zero_2 <= zero_1;
     end
   end
 
   // SECOND PRODUCT
-  assign x1_product = x0_2 * e_2;
-
   always_ff @(posedge clk) begin
     if (step[2]) begin
-      x1 <= zero_2 ? 12'd0 : x1_product[19:8];
+      x1 <= zero_2 ? 12'd0 : product[19:8];
       shift <= zero_2 ? 4'd0 : shift_2;
     end
   end

@@ -2,15 +2,14 @@
 module kbd_layer_select
   import kbd_pkg::*;
 #(
-  parameter int SLOTS = KBEST
+  parameter int SLOTS = KBEST,
+  localparam int ARITY = (SLOTS > 8) ? 3 : 2          // binary up to 8 slots, 3-input nodes at 9
 ) (
   input  logic [DIST_W-1:0] distance [SLOTS],
   output logic [SLOTS-1:0]  win,
-  output logic [DIST_W-1:0] win_dist
+  output logic [DIST_W-1:0] root_dist [ARITY],        // inputs of the root node
+  output logic [1:0]        root_choice
 );
-
-  // Binary tree up to 8 slots, 3-input nodes at 9 (two levels instead of four).
-  localparam int ARITY = (SLOTS > 8) ? 3 : 2;
 
   function automatic int tree_levels(input int slots, input int arity);
     int levels;
@@ -102,6 +101,13 @@ module kbd_layer_select
     end
   end
 
-  assign win_dist = node_dist[LEVELS][0];
+  // The root's own choice of distance is left to the next cycle, off the loop.
+  always_comb begin
+    for (int branch_index = 0; branch_index < ARITY; branch_index++) begin
+      root_dist[branch_index] = node_dist[LEVELS-1][branch_index];
+    end
+  end
+
+  assign root_choice = choice[LEVELS][0];
 
 endmodule

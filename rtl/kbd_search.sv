@@ -58,7 +58,8 @@ module kbd_search
   localparam int OUT_START = T3_1 + K + 10;
   localparam int RECORDS = (OUT_START - 2) / K + 1;
   localparam int ROTATE_START = 2;
-  localparam int ROTATED_FIRST = 6;
+  localparam int ROW_CYCLES = (K >= 8) ? 2 : 1;          // a row in two cycles when the frame has room
+  localparam int ROTATED_FIRST = 5 + ROW_CYCLES;
 
   // Latest capture at read frame cycle + 2 that still lies in T3 - 4 - K .. T3 - 5.
   function automatic int capture_time(input int t3, input int read_cycle);
@@ -67,26 +68,33 @@ module kbd_search
     return latest - ((latest - read_cycle - 2) % K);
   endfunction
 
-  localparam int CAPTURE_4 = capture_time(T3_4, 1);
+  // Layer 4 takes the real part of its root one cycle ahead of the imaginary part, so its
+  // constants are due one cycle early.
+  localparam int ROOT_AHEAD = 1;
+  localparam int CAPTURE_4 = capture_time(T3_4 - ROOT_AHEAD, 1);
   localparam int CAPTURE_3 = capture_time(T3_3, 1);
   localparam int CAPTURE_2 = capture_time(T3_2, 2);
   localparam int CAPTURE_1 = capture_time(T3_1, 2);
 
   // Rows of y~ wait in shift registers that advance once per frame.
   function automatic int rotated_ready(input int layer);
-    return ROTATED_FIRST + 4 - layer;
+    return ROTATED_FIRST + ROW_CYCLES * (4 - layer);
   endfunction
 
   function automatic int rotated_needed(input int layer);
     case (layer)
-      4: return T3_4 - 1;
+      4: return T3_4 - 1 - ROOT_AHEAD;
       3: return T3_3 - 2;
       2: return T3_2 - 2;
       default: return T3_1 - 2;
     endcase
   endfunction
 
+  // Depth 0 takes the row straight from the rotation, which holds it for ROW_CYCLES cycles.
   function automatic int rotated_depth(input int layer);
+    if (rotated_needed(layer) <= rotated_ready(layer)) begin
+      return 0;
+    end
     return (rotated_needed(layer) - rotated_ready(layer) - 1) / K + 1;
   endfunction
 
@@ -147,7 +155,7 @@ module kbd_search
   logic root_valid;
 
   assign rotate_start = at_cycle(ROTATE_START, frame_cycle, record_valid & ~record_close);
-  assign constants_4 = at_cycle(T3_4 - 4, frame_cycle, record_valid);
+  assign constants_4 = at_cycle(T3_4 - 4 - ROOT_AHEAD, frame_cycle, record_valid);
   assign constants_3 = at_cycle(T3_3 - 4, frame_cycle, record_valid);
   assign constants_2 = at_cycle(T3_2 - 4, frame_cycle, record_valid);
   assign constants_1 = at_cycle(T3_1 - 4, frame_cycle, record_valid);
@@ -155,7 +163,7 @@ module kbd_search
   assign capture_3 = at_cycle(CAPTURE_3, frame_cycle, record_valid);
   assign capture_2 = at_cycle(CAPTURE_2, frame_cycle, record_valid);
   assign capture_1 = at_cycle(CAPTURE_1, frame_cycle, record_valid);
-  assign root_valid = at_cycle(T3_4 - 1, frame_cycle, record_valid);
+  assign root_valid = at_cycle(T3_4 - 1 - ROOT_AHEAD, frame_cycle, record_valid);
 
   // CONTEXT READS
   assign l4_rd_en = clock_on && at_cycle(CAPTURE_4 - 2, frame_cycle, record_valid);
@@ -172,7 +180,9 @@ module kbd_search
   logic [1:0]  rotated_row;
   logic [31:0] rotated_value;
 
-  kbd_rotate u_rotate (
+  kbd_rotate #(
+    .ROW_CYCLES (ROW_CYCLES)
+  ) u_rotate (
     .clk       (clk),
     .rst       (rst),
     .start     (rotate_start),
@@ -190,41 +200,50 @@ module kbd_search
     localparam int DEPTH = rotated_depth(layer);
     localparam int READY = rotated_ready(layer);
 
-    logic [31:0] held [DEPTH];
+    if (DEPTH == 0) begin : g_direct
+      assign rotated_layer[layer-1] = rotated_value;
+    end else begin : g_held
+      logic [31:0] held [DEPTH];
 
-    always_ff @(posedge clk) begin
-      if (frame_cycle == 4'(READY % K)) begin
-        held[0] <= rotated_value;
-        for (int n = 1; n < DEPTH; n++) begin
-          held[n] <= held[n-1];
+      always_ff @(posedge clk) begin
+        if (frame_cycle == 4'(READY % K)) begin
+          held[0] <= rotated_value;
+          for (int n = 1; n < DEPTH; n++) begin
+            held[n] <= held[n-1];
+          end
         end
       end
-    end
 
-    assign rotated_layer[layer-1] = held[DEPTH-1];
+      assign rotated_layer[layer-1] = held[DEPTH-1];
+    end
   end
 
   // LAYERS
   logic        child4_valid;
   logic        child4_first;
   logic [15:0] child4_path;
+  logic [15:0] child4_copy;
   logic [13:0] child4_dist;
   logic        child3_valid;
   logic        child3_first;
   logic [31:0] child3_path;
+  logic [31:0] child3_copy;
   logic [13:0] child3_dist;
   logic        child2_valid;
   logic        child2_first;
   logic [47:0] child2_path;
+  logic [47:0] child2_copy;
   logic [13:0] child2_dist;
   logic        child1_valid;
   logic        child1_first;
   logic [63:0] child1_path;
+  logic [63:0] child1_copy;
   logic [13:0] child1_dist;
 
   kbd_layer #(
-    .LAYER (4),
-    .K     (K)
+    .LAYER         (4),
+    .K             (K),
+    .EARLY_CAPTURE (CAPTURE_4 == T3_4 - ROOT_AHEAD - 4 - K)
   ) u_layer4 (
     .clk             (clk),
     .rst             (rst),
@@ -235,16 +254,19 @@ module kbd_search
     .parent_valid    (root_valid),
     .parent_first    (1'b1),
     .parent_path     (16'd0),
+    .parent_copy     (16'd0),
     .parent_dist     (14'd0),
     .child_valid     (child4_valid),
     .child_first     (child4_first),
     .child_path      (child4_path),
+    .child_copy      (child4_copy),
     .child_dist      (child4_dist)
   );
 
   kbd_layer #(
-    .LAYER (3),
-    .K     (K)
+    .LAYER         (3),
+    .K             (K),
+    .EARLY_CAPTURE (CAPTURE_3 == T3_3 - 4 - K)
   ) u_layer3 (
     .clk             (clk),
     .rst             (rst),
@@ -255,16 +277,19 @@ module kbd_search
     .parent_valid    (child4_valid),
     .parent_first    (child4_first),
     .parent_path     (child4_path),
+    .parent_copy     (child4_copy),
     .parent_dist     (child4_dist),
     .child_valid     (child3_valid),
     .child_first     (child3_first),
     .child_path      (child3_path),
+    .child_copy      (child3_copy),
     .child_dist      (child3_dist)
   );
 
   kbd_layer #(
-    .LAYER (2),
-    .K     (K)
+    .LAYER         (2),
+    .K             (K),
+    .EARLY_CAPTURE (CAPTURE_2 == T3_2 - 4 - K)
   ) u_layer2 (
     .clk             (clk),
     .rst             (rst),
@@ -275,16 +300,19 @@ module kbd_search
     .parent_valid    (child3_valid),
     .parent_first    (child3_first),
     .parent_path     (child3_path),
+    .parent_copy     (child3_copy),
     .parent_dist     (child3_dist),
     .child_valid     (child2_valid),
     .child_first     (child2_first),
     .child_path      (child2_path),
+    .child_copy      (child2_copy),
     .child_dist      (child2_dist)
   );
 
   kbd_layer #(
-    .LAYER (1),
-    .K     (K)
+    .LAYER         (1),
+    .K             (K),
+    .EARLY_CAPTURE (CAPTURE_1 == T3_1 - 4 - K)
   ) u_layer1 (
     .clk             (clk),
     .rst             (rst),
@@ -295,10 +323,12 @@ module kbd_search
     .parent_valid    (child2_valid),
     .parent_first    (child2_first),
     .parent_path     (child2_path),
+    .parent_copy     (child2_copy),
     .parent_dist     (child2_dist),
     .child_valid     (child1_valid),
     .child_first     (child1_first),
     .child_path      (child1_path),
+    .child_copy      (child1_copy),
     .child_dist      (child1_dist)
   );
 

@@ -78,7 +78,7 @@ Event                      Cycle                  K = 8      Frame cycle
 =========================  =====================  =========  ===========================================
 Staging pop, Q read        0                      0          0
 y and G arrive, captured   2                      2          2
-Rotation output, row i     10 - i                 6 to 9     row 4 first, row 1 last
+Rotation output, row i     15 - 2i                7 to 13    row 4 first (10 - i for K < 8)
 T3(4)                      8 + PAD                9
 T3(3)                      T3(4) + 13             22
 T3(2)                      T3(3) + K + 12         42
@@ -86,7 +86,8 @@ T3(1)                      T3(2) + K + 12         62
 Candidate c on the port    3K + 55 + PAD + c      80 + c     c
 =========================  =====================  =========  ===========================================
 
-Each layer reads its macro so that its capture lands in the window T3 - 4 - K to T3 - 5. With the
+Each layer reads its macro so that its capture lands in the window T3 - 4 - K to T3 - 5 (for
+layer 4, whose constants are due one cycle early, T3 - 5 - K to T3 - 6). With the
 read frame cycles fixed (layer 4 and layer 3 in cycle 1, layer 2 and layer 1 in cycle 2) exactly
 one frame fits. At K = 8 the reads are at cycles 1 (layer 4, macro 3), 9 (layer 3, macro 4),
 34 (layer 2, macro 4) and 50 (layer 1, macro 3). Each layer captures the read data in the cycle
@@ -94,12 +95,15 @@ two after its read and in no other cycle, because the other readers of the same 
 the capture register in the following cycles.
 
 The Q macros have one reader, so their capture registers hold the word until the next rotation
-read in the next frame. The rotation therefore takes rows 3 to 1 of G from ``q_rd_data`` in
-cycles 3 to 5 without a copy of its own. The received vector is captured in cycle 2.
+read in the next frame. The rotation therefore takes G from ``q_rd_data`` one row or half row at
+a time in cycles 2 to 9 (K < 8: rows in cycles 2 to 5) without a copy of its own. The received
+vector is captured in cycle 2.
 
 The rows of y~ for layers 1 to 3 wait in short shift registers that advance once per frame, so
-that each layer finds its row in cycle T3 - 2 (layer 4 takes its row in cycle T3 - 1). At K = 8
-these hold 1, 2, 4 and 7 rows for layers 4 to 1.
+that each layer finds its row in cycle T3 - 2. Layer 4 takes the real part of its row in cycle
+T3 - 2 and the imaginary part in cycle T3 - 1. At K = 8 the registers hold 0, 2, 4 and 6 rows for
+layers 4 to 1, and layer 4 takes its row straight from the rotation, which holds each row for two
+cycles.
 
 The pipeline depth from the issue cycle to the last candidate is 4K + 54 + PAD cycles.
 
@@ -127,9 +131,13 @@ The rotation forms y~[r] = sum over c of G[r][c] y[c] with exact products and su
     y~ = saturate16((sum + 512) >> 10)
 
 with an arithmetic shift, separately for the real and imaginary parts. Each part is a 16-bit
-two's complement number. One row is done per cycle in the order row 4, 3, 2, 1, each in three
-stages: 12 x 6 partial products of the four complex products, their sum, and rounding with
-saturation.
+two's complement number. The rows are done in the order row 4, 3, 2, 1, each in three stages:
+12 x 6 partial products of the complex products, their sum, and rounding with saturation. For
+K of 8 and more a row takes two cycles with two entries in each (``ROW_CYCLES`` = 2), so the
+rotation needs eight of the frame's cycles and half the multipliers. The sum stage keeps the
+first half's sum and adds the second half to it. Two copies of the y half are registered, one
+for the products of the real part of G and one for those of the imaginary part. For K below 8
+the frame is too short, and a row is done per cycle with four entries.
 
 Layer arithmetic
 ~~~~~~~~~~~~~~~~
@@ -189,8 +197,9 @@ centre is off by at most 0.17 at the clamp. Near a rounding boundary this can on
 nearest two children, and the residuals stay exact. R(i,i) = 0 (or a negative code) gives x1 = 0
 and L = 0, so the centre is 0, c0 = p, and every child has the residual b. The smallest non-zero
 R(i,i) (one LSB) gives L = 0 and a centre of about b in LSBs, which clamps for any b above 125 LSB.
-The largest (8191) gives L = 12. The reciprocal takes four cycles: normalise, seed and t,
-2^21 - t, and x1.
+The largest (8191) gives L = 12. The reciprocal takes four cycles: normalise and seed, t,
+2^21 - t, and x1. The two products fall in different cycles, so one 8 x 13 multiplier forms both
+from the seed register and an operand register that holds m and then (2^21 - t) >> 8.
 
 Frontier and child order
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,19 +239,39 @@ minimum tree picks the winner, and the winner's register loads its precomputed n
 The tree is binary for K up to 8 (three levels of 2-input minimum at K = 8) and made of 3-input
 minimums for K = 9 (two levels). Only distances travel up the tree. The winner's one-hot write
 enable is the AND of the decisions along its path, with the root decision last. The one-hot
-winner and a copy of every slot's child number are registered, and the output stage takes the
-winner's path, point and child number from them in the next cycle.
+winner, a copy of every slot's child number, the root's input distances and its decision are
+registered, and the output stage takes the winner's path, point, child number and distance from
+them in the next cycle. The root's last choice of distance is thereby kept out of the loop.
 
 The preparation of a parent takes eleven stages (interference products, interference sum,
 centre products, centre sum, centre shift, rounding, r c0, e0, residuals, squares, distances).
 The interference products are formed on the two nibbles of u (the low one unsigned) and added
 with their weights in the sum stage, because a whole 14 x 8 product does not fit one stage.
+Layers 4 to 2 register their output path twice. The products of the real part of R(i,j) take
+u from one copy and those of the imaginary part from the other, so that each register drives half
+of them.
 The prepared values go into a shadow bank at the slot of the parent. All K slots move into the
 active registers at the end of the cycle in which the last parent leaves the preparation, and
-that parent goes there straight from the pipeline. The path and the child points move one cycle later, because the
-output stage needs the previous vector's paths in that cycle. The winner of each selection cycle
+that parent goes there straight from the pipeline. The shadow bank holds D + Er(a) and Ei(b) but
+no first distance. In the load cycle the next-child adder of each slot adds D + Er(0) and Ei(0)
+from the shadow bank instead, which gives the same saturated sum. The path and the child points
+move one cycle later, because the output stage needs the previous vector's paths in that cycle. The winner of each selection cycle
 is registered, and in the next cycle its path and point are selected and registered as the
 layer's output, which is the next layer's input (or the ``cand_*`` ports for layer 1).
+
+The per-vector values (r, the parity bit, the off-diagonal R entries, x1, L and the row of y~)
+are held only at the stages that use them. A register loaded at the end of cycle T3 - 4 + s
+serves stage s for K cycles, and a value passes from one such register to the next. The diagonal
+goes through registers for stages 0, 4, 7 and 9, so that no step is longer than six cycles and
+K = 6 still works. The off-diagonal entries need an extra register only when the capture falls
+at the very start of its window (``EARLY_CAPTURE``), which happens for no layer at K = 8.
+
+Layer 4 has a single root per vector, so it prepares the two parts one after the other in one
+datapath. The real part enters in cycle T3 - 2 and the imaginary part in cycle T3 - 1. At the end
+of the preparation the real part's point, sign and terms wait one cycle in a register and join
+the imaginary part. Because the constants and the reciprocal of layer 4 are due one cycle early,
+they start in cycle T3 - 5. The imaginary part has the timing of a parent of the other layers
+and completes the root.
 
 Outputs
 ~~~~~~~
