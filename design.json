@@ -72,9 +72,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 3,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=alternating",
+      "+test=groups",
+      "+test=reset_ingress",
+      "+test=reset_core",
+      "+test=limits",
+      "+test=malformed"
     ]
   },
   "spec": "doc/plan.rst",

@@ -202,6 +202,13 @@ First accepted beat     About 5 ``ingress_clk`` cycles after  About 55 ns after 
 A shorter ingress pulse may be missed, which is the same as no reset, because only the
 synchroniser samples ``ingress_rst_n``. A core pulse shorter than two cycles is not allowed.
 
+The ingress reset starts at the edge at which the synchronised reset asserts, which is the second
+``ingress_clk`` edge after ``ingress_rst_n`` falls. A beat accepted at that edge or before it
+comes ahead of the cut. For a one-cycle pulse this means that a configuration beat offered across
+the pulse can be accepted before the cut and then dropped with the group that it opens, because
+the parser discards beats after the cut until the next configuration beat. The source must offer
+its configuration beat again after the reset.
+
 An ingress reset that cuts a group closes it as the table of malformed input describes: a group
 with its matrix complete ends short with the vectors accepted before the reset and a closing beat,
 also when its last accepted vector has already left, and a partial matrix gives no output.
