@@ -35,7 +35,8 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/export.tcl flow/floorplan.tcl flow/laye
 PLACE_SCRIPTS := flow/config.mk flow/export.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan place picture early check-floorplan check-floorplan-bad equivalence layer-k clean FORCE
+.PHONY: all kit synth floorplan place place-report flow-cases picture early check-floorplan check-floorplan-bad equivalence \
+    equivalence-synthesis equivalence-layout layer-k ci clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -71,16 +72,19 @@ $(NETLIST): $(STAMPS)/synth.sum
 	$(call synthesis_summary,$(@D)/reports)
 
 # FLOORPLAN
-# Synthesis writes the netlist that the flow would otherwise make, so the flow starts at its database step.
+# Synthesis writes the netlist that the flow would otherwise make, so the flow starts at its
+# database step. The router only warns of an SDC name that matches nothing, so its log is read.
+# $(call load_netlist,BUILD,NETLIST,SDC..)
+load_netlist = results=$(1)/orfs/results/asap7/$(TOP)/base; rm -f $$results/[123]_* && mkdir -p $$results \
+    && cp $(2) $$results/1_2_yosys.v && cat $(3) > $$results/1_2_yosys.sdc \
+    && $(FLOW_MAKE) FLOW_BUILD=$(abspath $(1)) do-1_synth \
+    && $(call unmatched_sdc_names,$(1)/orfs/logs/asap7/$(TOP)/base/1_synth.log)
+
 floorplan: $(FLOORPLAN_DONE)
 $(FLOORPLAN_DONE): $(STAMPS)/floorplan.sum
-	rm -f $(FLOW_RESULTS)/[123]_*
-	mkdir -p $(FLOW_RESULTS) $(@D)
-	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(FLOW_MAKE) do-1_synth
-	$(call unmatched_sdc_names,$(FLOW_LOGS)/1_synth.log)
+	$(call load_netlist,$(FLOW_BUILD),$(NETLIST),$(FUNC_SDC))
 	$(FLOW_MAKE) do-floorplan
+	mkdir -p $(@D)
 	DATABASE=$(FLOW_RESULTS)/2_floorplan.odb DEF=$@ $(PNR_RUN) flow/export.tcl
 
 # PLACEMENT
@@ -91,6 +95,37 @@ $(PLACE_DONE): $(STAMPS)/place.sum
 	mkdir -p $(@D)
 	DATABASE=$(FLOW_RESULTS)/3_place.odb DEF=$@ NETLIST=$(@D)/$(TOP)_place.v \
 	    PROOF_NETLIST=$(@D)/$(TOP)_place_proof.v $(PNR_RUN) flow/export.tcl
+
+# PLACEMENT REPORT
+# Functional timing at both corners and a trial global route, from the placed database.
+PLACE_REPORT := $(FLOW_BUILD)/place/reports/summary.txt
+place-report: $(PLACE_REPORT)
+$(PLACE_REPORT): $(PLACE_DONE) flow/place_report.tcl
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_report \
+	    PLACE_REPORT_DIR=$(abspath $(@D)) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	grep -E 'GRT-0096|Total' $(@D).log | tail -2
+	head -2 $@
+
+# FLOW CASES
+# Each case spoils a copy of the design in one way, and the flow must stop with its own message.
+CASES := $(FLOW_BUILD)/cases
+CASE_RUN = $(FLOW_MAKE) FLOW_BUILD=$(abspath $(CASES)/$(1)) run RUN_SCRIPT=$(abspath tests/cases/$(1).tcl) \
+    CASE_DATABASE=$(abspath $(2)) > $(CASES)/$(1).log 2>&1
+# $(call expect_stop,NAME,MESSAGE)
+expect_stop = grep -q '$(2)' $(CASES)/$(1).log && echo "$(1): stopped by $(2)"
+
+flow-cases: $(PLACE_DONE)
+	rm -rf $(CASES)
+	mkdir -p $(CASES)
+	! { $(call load_netlist,$(CASES)/unmatched_name,$(NETLIST),$(FUNC_SDC) tests/cases/unmatched_name.sdc); } \
+	    > $(CASES)/unmatched_name.log 2>&1
+	$(call expect_stop,unmatched_name,STA-0366)
+	! $(call CASE_RUN,unconstrained_endpoint,$(FLOW_RESULTS)/3_place.odb)
+	$(call expect_stop,unconstrained_endpoint,FLW-0130)
+	! $(call CASE_RUN,illegal_macro,$(FLOW_RESULTS)/2_floorplan.odb)
+	$(call expect_stop,illegal_macro,FLW-0120)
+	! $(call CASE_RUN,unconnected_supply,$(FLOW_RESULTS)/2_floorplan.odb)
+	$(call expect_stop,unconnected_supply,PSM-0069)
 
 # PICTURE
 picture: $(PICTURE)
@@ -106,18 +141,30 @@ check-floorplan: $(CHECK_PLACED_DEF)
 	FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) FLOW_CONFIG=flow/config.mk \
 	    FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash scripts/check_floorplan.tcl
 
-# The check must fail on the committed bad layout.
+# The check must fail on the committed bad layout, on every verdict but the routing layers,
+# which come from the flow's settings alone.
+BAD_LOG := $(FLOW_BUILD)/check_floorplan_bad.log
 check-floorplan-bad:
+	mkdir -p $(FLOW_BUILD)
 	! $(MAKE) --no-print-directory check-floorplan CHECK_FLOORPLAN_DEF=tests/cases/check_floorplan_bad.def \
-	    CHECK_PLACED_DEF=tests/cases/check_floorplan_bad.def
+	    CHECK_PLACED_DEF=tests/cases/check_floorplan_bad.def > $(BAD_LOG) 2>&1
+	grep '^check_floorplan: [0-9]* failed' $(BAD_LOG)
+	! grep '^PASS' $(BAD_LOG) | grep -v signal_layers
 
 early: $(PLACE_DONE)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DONE)
 
 # EQUIVALENCE
-# The placed netlist, scan stitched and held in functional mode, against the RTL.
-equivalence: $(PLACE_DONE)
-	$(call prove_equal,$(TOP),$(FLOW_BUILD)/eqcheck,$(PLACE_DONE:.def=_proof.v),$(FLOW_BUILD)/synth/reports/stages,$(SYNTH_LIBS),$(abspath $(RTL_FILES)))
+# Two proofs: the RTL against the synthesized netlist, then that netlist against the placed one,
+# scan stitched and held in functional mode.
+EQ_BUILD := $(FLOW_BUILD)/equivalence
+equivalence: equivalence-synthesis equivalence-layout
+
+equivalence-synthesis: $(NETLIST)
+	$(call prove_synthesis,$(TOP),$(EQ_BUILD)/synthesis,$(NETLIST),$(FLOW_BUILD)/synth/reports/hints,$(SYNTH_LIBS),$(abspath $(RTL_FILES)))
+
+equivalence-layout: $(PLACE_DONE)
+	$(call prove_layout,$(TOP),$(EQ_BUILD)/layout,$(NETLIST),$(PLACE_DONE:.def=_proof.v),$(SYNTH_LIBS))
 
 # K EXPLORATION
 # One search layer alone at the slow corner for each candidate K, with its cell count and the
@@ -125,7 +172,8 @@ equivalence: $(PLACE_DONE)
 LAYER_K := 6 7 8 9
 LAYER_LOOP := current*
 LAYER_BUILD := $(FLOW_BUILD)/layer
-LAYER_SOURCES := rtl/kbd_pkg.sv $(wildcard rtl/kbd_layer*.sv)
+# The layer's own files follow its name, whatever they are split into, with every package ahead.
+LAYER_SOURCES = $(RTL_PACKAGES) $(sort $(wildcard rtl/kbd_layer*.sv))
 
 layer-k: $(DONT_USE_FAMILIES)
 	mkdir -p $(LAYER_BUILD)
@@ -143,6 +191,29 @@ layer-k: $(DONT_USE_FAMILIES)
 	    printf 'K=%s  loop slack %s ps  ' $$k "$$(awk '/slack \(/ {print $$1}' $(LAYER_BUILD)/k$$k/loop.txt)"; \
 	    $(call synthesis_summary,$(LAYER_BUILD)/k$$k) | sed 's/;.*//'; \
 	done | tee $(LAYER_BUILD)/summary.txt
+
+# CONTINUOUS INTEGRATION
+# The function checks, the layout through placement with its stop cases, both proofs, the early
+# sign-off of the placed layout and the floorplan check, one after the other.
+FUNCTION_OUT := build/signoff/ci_function
+ci_step = echo "ci: $(1) from $$(date +%T)"
+
+ci:
+	@$(call ci_step,function checks)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(FUNCTION_OUT)
+	@$(call ci_step,synthesis)
+	$(MAKE) --no-print-directory synth
+	@$(call ci_step,floorplan and placement)
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory flow-cases
+	@$(call ci_step,equivalence)
+	$(MAKE) --no-print-directory equivalence
+	@$(call ci_step,early sign-off)
+	$(MAKE) --no-print-directory early
+	@$(call ci_step,floorplan check)
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-bad
+	@$(call ci_step,done)
 
 clean:
 	rm -rf $(FLOW_BUILD) $(KIT_BUILD)

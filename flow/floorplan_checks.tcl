@@ -1,8 +1,3 @@
-# SUPPLIES
-foreach net {VDD VSS} {
-    check_power_grid -net $net -floorplanning
-}
-
 # MACROS
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -32,4 +27,10 @@ foreach inst $macros {
 if {[llength $faults] > 0} {
     utl::error FLW 120 "illegal macros: [join $faults {; }]"
 }
+
+# SUPPLIES
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
 puts "floorplan checks: [llength $macros] macros legal, VDD and VSS connected"

@@ -1,9 +1,19 @@
 # SCAN CHAINS
-# Chains are stitched by location after the first global placement, one clock per chain:
-# scan_in/scan_out 0 to 15 on core_clk and 16 to 17 on ingress_clk.
+# Chains are stitched by location after the first global placement, one clock per chain. The
+# ingress clock takes the last SCAN_INGRESS_CHAINS ports of the bus and core_clk the rest.
 set block [ord::get_db_block]
-set chain_counts {core_clk 16 ingress_clk 2}
-set chain_first {core_clk 0 ingress_clk 16}
+set chain_total 0
+while {[$block findBTerm "scan_in\[$chain_total\]"] ne "NULL"} {
+    incr chain_total
+}
+set ingress_chains $::env(SCAN_INGRESS_CHAINS)
+set core_chains [expr {$chain_total - $ingress_chains}]
+if {$core_chains < 1} {
+    utl::error FLW 114 "scan_in has $chain_total bits, too few for $ingress_chains ingress chains"
+}
+set chain_counts [list core_clk $core_chains ingress_clk $ingress_chains]
+set chain_first [list core_clk 0 ingress_clk $core_chains]
+set max_chain $::env(SCAN_MAX_CHAIN)
 set reset_ports {core_rst_n ingress_rst_n}
 
 proc driver_of {net} {
@@ -192,9 +202,13 @@ dict for {index order} $chains {
 }
 close $report
 
+# A chain at the limit is left for the floorplan check to fail, so that the layout still comes out.
+dict for {port flops} $domains {
+    puts "scan stitch: $port [llength $flops] flops on [dict get $chain_counts $port] chains"
+}
 set lengths [lmap {index order} $chains { llength $order }]
 puts "scan stitch: [dict size $chains] chains, [dict size $first_stages] synchroniser first stages,\
     lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
-if {[tcl::mathfunc::max {*}$lengths] >= 800} {
-    utl::warn FLW 113 "the longest scan chain has [tcl::mathfunc::max {*}$lengths] flops, 800 or more"
+if {[tcl::mathfunc::max {*}$lengths] >= $max_chain} {
+    utl::warn FLW 113 "the longest scan chain has [tcl::mathfunc::max {*}$lengths] flops, $max_chain or more"
 }

@@ -37,7 +37,56 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-puts "scan swap: $swapped flops now scan flops"
 if {[llength $refused] > 0} {
     utl::error FLW 101 "flops without a scan twin: [join [lrange $refused 0 9] {, }]"
 }
+
+# CLOCK GATES
+# Synthesis ties the test pin of its own gates low. Each one moves to scan_en, so that shift
+# clocks every flop, and a tie cell left with nothing to drive goes.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set ties {}
+set moved 0
+foreach inst $gates {
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq $scan_en} {
+        continue
+    }
+    $test_pin connect $scan_en
+    incr moved
+    if {$net ne "NULL"} {
+        dict set ties [$net getName] $net
+    }
+}
+dict for {name net} $ties {
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    set tie_only [expr {[llength $drivers] > 0}]
+    foreach inst $drivers {
+        if {![regexp {^TIE} [[$inst getMaster] getName]]} {
+            set tie_only 0
+        }
+    }
+    if {!$tie_only || $loads > 0 || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    foreach inst $drivers {
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+}
+
+puts "scan swap: $swapped flops now scan flops, $moved of [llength $gates] clock gates moved to scan_en"

@@ -4,7 +4,7 @@ package kbd_pkg;
   // SIZING
   localparam int KBEST = 8;                  // candidates kept per layer, 6 to 9
   localparam int NUM_LAYERS = 4;
-  localparam int NUM_CHAINS = 18;            // 16 on core_clk, 2 on ingress_clk
+  localparam int NUM_CHAINS = 36;            // 34 on core_clk, 2 on ingress_clk, under 800 flops each
 
   // STREAM WIDTHS
   localparam int AXIS_W = 128;

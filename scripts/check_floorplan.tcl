@@ -6,7 +6,7 @@ set target_aspect 1.6
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
 set row_order {fakeram_256x64 0 1 2 3 4 5}
 set row_orients {MY R0 MY R0 MY R0 MY}
-set chain_clocks {core_clk 16 ingress_clk 2}
+set ingress_chains 2
 set max_chain 800
 set reset_ports {core_rst_n ingress_rst_n}
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
@@ -246,6 +246,21 @@ foreach inst [$block getInsts] {
 verdict scan_flops [expr {$plain_flops == 0 && [dict size $clock_of] > 0}] \
     "[dict size $clock_of] scan flops, $plain_flops flops without scan"
 
+# Shift clocks every flop only if each clock gate opens on scan_en.
+set gates 0
+set closed {}
+foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    if {[trace_back [[$inst findITerm SE] getNet] 0] ne [list port scan_en]} {
+        lappend closed [$inst getName]
+    }
+}
+verdict clock_gates [expr {$gates > 0 && [llength $closed] == 0}] \
+    [expr {[llength $closed] ? "[llength $closed] of $gates clock gates have SE off scan_en, such as [lindex $closed 0]" : "$gates clock gates, SE on scan_en"}]
+
 proc first_stage {inst clock_of reset_ports} {
     lassign [trace_back [[$inst findITerm D] getNet] 0] kind object
     if {$kind eq "port"} {
@@ -286,10 +301,21 @@ proc scan_sinks {net port} {
     return [list $flops $reaches_port]
 }
 
+# The ingress clock has the last two chains of the scan bus and core_clk all the others.
+set chain_total 0
+while {[$block findBTerm "scan_in\[$chain_total\]"] ne "NULL"} {
+    incr chain_total
+}
+set chain_clocks [list core_clk [expr {$chain_total - $ingress_chains}] ingress_clk $ingress_chains]
+
 set chain_faults {}
 set on_chain {}
 set lengths {}
 set index 0
+if {$chain_total <= $ingress_chains} {
+    lappend chain_faults "scan_in has $chain_total bits, too few for $ingress_chains ingress chains"
+    set chain_clocks {}
+}
 dict for {clock count} $chain_clocks {
     for {set c 0} {$c < $count} {incr c; incr index} {
         set scan_in [$block findBTerm "scan_in\[$index\]"]

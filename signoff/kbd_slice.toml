@@ -48,7 +48,51 @@ reason = "asynchronous resets, each released through a two-flop synchroniser of 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
+reason = "scan flops are swapped in after the floorplan, where the test pins of the clock gates that synthesis added also join scan_en, and the chains are stitched after the first global placement"
+
+# PORT BUDGETS
+# Scan ports leave a fifth of the period outside the pin: of core_clk in func, and of the
+# 10 ns shift clock in shift. The stream ports keep their own budgets in shift.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.235]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.235]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.235]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
 
 # POWER
 [power]
