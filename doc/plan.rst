@@ -28,7 +28,7 @@ Resets                    ``core_rst_n``, ``ingress_rst_n``, active low
 Modes                     ``func``, and ``shift`` with both clock ports at 100 MHz
 Ingress stream            ``s_axis_*`` on ``ingress_clk``
 LLR stream                ``m_axis_*`` on ``core_clk``
-Scan                      ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
+Scan                      ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
 Sizing parameter          ``KBEST`` in ``kbd_pkg``
 Throughput figure         ``FIGURE mvectors_per_s`` of the workload run
 ========================  =====================================================================

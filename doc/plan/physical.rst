@@ -91,7 +91,59 @@ Scan
 ~~~~
 
 Full scan. Flops are swapped for ``SDFH`` cells after the floorplan and stitched by location after
-the first global placement. Chains never mix clocks: 16 chains on ``core_clk`` and 2 on
-``ingress_clk``, each under 800 flops, and no chain ends on a synchronizer's first stage. Clock
-gates have their test-enable pin on ``scan_en``. The ``scan_out`` ports are tied low in the RTL
-and driven by the stitched chains.
+the first global placement. Chains never mix clocks, each holds under 800 flops, and no chain ends
+on a synchronizer's first stage. The core has about 25,200 flops and the ingress side about 1,070
+(the FIFO storage and its pointers), so the slice has 36 chains: 34 on ``core_clk`` of about 740
+flops and 2 on ``ingress_clk`` of about 535. The plan's 16 core chains assumed about 12,000 flops.
+Every clock gate, the unit gates and those that synthesis adds, has its test-enable pin on
+``scan_en``, so shift clocks every flop. The ``scan_out`` ports are tied low in the RTL and driven
+by the stitched chains.
+
+Size and the choice of K
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan expected about 44,000 synthesized and 50,000 placed cells. The first synthesis of the
+full RTL gave far more, and the planned size is corrected here. Figures are synthesis at SS with
+register-level clock gating, ``KBEST`` = 8.
+
+=====================================  ==========  =========  ===============
+Unit                                   Cells       Registers  Plan (cells)
+=====================================  ==========  =========  ===============
+Search (issue, rotation, four layers)  59,229      14,398     11,500
+Reduction engine                       31,406      3,908      21,000
+LLR unit                               14,386      2,217      3,500
+Egress (15 entries)                    7,674       1,998      1,000
+Parser with H buffer and descriptors   2,139       651        4,500 with FIFO
+FIFO, staging, context store, clocks   not alone   not alone  2,500
+Slice, synthesized                     117,192     26,244     44,000
+Slice, placed                          123,469                50,000
+=====================================  ==========  =========  ===============
+
+The unit figures come from each unit synthesized alone (the LLR unit, egress and parser without
+clock gating), the slice figures from the flow, so they do not add up exactly. The FIFO, staging
+buffer, context store and clock control were not synthesized alone. The search dominates. Each layer keeps a frontier of 2K - 1 slots of 84 bits,
+the paths of its parents and an 11-stage preparation pipeline at one parent a cycle, and every
+``DFFHQN`` register also needs an inverter for a true output. A search near the plan's size would
+need a smaller frontier, which changes the algorithm.
+
+One layer was synthesized alone at each K, and its frontier loop closes at SS at every K
+(+49, +45, +46 and +61 ps at K = 6, 7, 8 and 9). The whole slice is smallest at K = 8
+(118,870, 119,773, 117,192 and 120,498 cells), because at K of 8 and more the rotation takes two
+entries of a row a cycle with half the multipliers, and the egress is deeper at small K. So
+``KBEST`` is 8, the value nearest 50,000 placed cells.
+
+Sustained throughput
+~~~~~~~~~~~~~~~~~~~~
+
+The search takes one vector per K cycles, 106.25 M vectors/s at K = 8, as long as the reduction of
+the next group hides behind the search of the current one. A group of N vectors therefore runs at
+f N / max(N K, C) vectors a second, where f is 850 MHz and C is the reduction time of the next group
+(from the pop of its channel matrix to its last context beat). C is 537 cycles at best and 1,956
+cycles at most (24 swaps at the first pair). With C = 1,956, groups of 245 vectors or more run at
+the full rate, groups of 212 vectors give the 92 M vectors/s that one 100 MHz carrier needs, and a
+group of 12 vectors gives 5.2 M vectors/s. The workload run of the testbench measures
+106.29 M vectors/s, one vector every 8 cycles across group boundaries.
+
+The credit loop from issue to the return of the egress credit is 4K + 74 + pad cycles (107 at
+K = 8), so the egress holds ceil(107 / 8) + 1 = 15 beats and issue never waits for a credit while
+``m_axis_tready`` is high.
