@@ -63,24 +63,24 @@ set_output_delay {*}$core -max 470 $llr_outputs
 set_output_delay {*}$core -min 0 $llr_outputs
 
 # SCAN PORTS
-# Chains 0 to 29 run on core_clk and 30 to 31 on ingress_clk. A fifth of the core period is
+# Chains 0 to 33 run on core_clk and 34 to 35 on ingress_clk. A fifth of the core period is
 # left outside every scan port, whichever clock its flops run on.
 set core_scan_in [get_ports {
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
-    scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]
-    scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28]
-    scan_in[29]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+    scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]
+    scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31]
+    scan_in[32] scan_in[33]
 }]
 set core_scan_out [get_ports {
-    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
-    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
-    scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20]
-    scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27]
-    scan_out[28] scan_out[29]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
+    scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]
+    scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28]
+    scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33]
 }]
-set ingress_scan_in [get_ports {scan_in[30] scan_in[31]}]
-set ingress_scan_out [get_ports {scan_out[30] scan_out[31]}]
+set ingress_scan_in [get_ports {scan_in[34] scan_in[35]}]
+set ingress_scan_out [get_ports {scan_out[34] scan_out[35]}]
 set_input_delay {*}$core -max 235 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$ingress -max 235 -add_delay [get_ports scan_en]
