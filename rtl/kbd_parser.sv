@@ -181,9 +181,19 @@ module kbd_parser
   end
 
   // CHANNEL MATRIX
+  logic channel_write;
+
+  assign channel_write = take & ~fifo_cut & ~beat_user & (state == PARSE_CHANNEL) & ~empty_group;
+
+  // One explicit slice a beat: one synthesis front end read a variable part-select here wrongly.
   always_ff @(posedge clk) begin
-    if (take && !fifo_cut && !beat_user && state == PARSE_CHANNEL && !empty_group)
-      h_data[AXIS_W * channel_beat +: AXIS_W] <= beat;
+    if (channel_write) begin
+      case (channel_beat)
+        2'd0: h_data[0 +: AXIS_W] <= beat;
+        2'd1: h_data[AXIS_W +: AXIS_W] <= beat;
+        default: h_data[2 * AXIS_W +: AXIS_W] <= beat;
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
