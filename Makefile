@@ -36,7 +36,7 @@ PLACE_SCRIPTS := flow/config.mk flow/export.tcl flow/scan_stitch.tcl flow/pins.t
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan place place-report flow-cases picture early check-floorplan check-floorplan-bad equivalence \
-    equivalence-synthesis equivalence-layout layer-k ci clean FORCE
+    equivalence-synthesis equivalence-layout layer-k tests ci clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -198,9 +198,36 @@ layer-k: $(DONT_USE_FAMILIES)
 FUNCTION_OUT := build/signoff/ci_function
 ci_step = echo "ci: $(1) from $$(date +%T)"
 
+# UNIT AND MODEL TESTBENCHES
+# Each testbench builds in its own folder and must end with its PASS line.
+TEST_BUILD := $(BUILD)/tests
+RTL_FOR_TESTS := $(filter-out rtl/kbd_slice.sv,$(RTL_FILES))
+MODEL_PACKAGES := model/kbd_model_reduce_pkg.sv model/kbd_model_search_pkg.sv model/kbd_model_llr_pkg.sv
+UNIT_PLAIN := ingress_fifo parser staging context_store clock_ctrl
+
+# $(call testbench,NAME,TOP,FILES,PASS_WORD)
+testbench = mkdir -p $(TEST_BUILD)/$(1) && \
+    verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(2) -Mdir $(TEST_BUILD)/$(1) $(3) \
+        > $(TEST_BUILD)/$(1)/build.log 2>&1 || { tail -20 $(TEST_BUILD)/$(1)/build.log; exit 1; }; \
+    $(TEST_BUILD)/$(1)/V$(2) > $(TEST_BUILD)/$(1)/run.log 2>&1; \
+    grep -q '$(4)' $(TEST_BUILD)/$(1)/run.log || { tail -20 $(TEST_BUILD)/$(1)/run.log; exit 1; }; \
+    grep '$(4)' $(TEST_BUILD)/$(1)/run.log | tail -1
+
+tests:
+	for unit in $(UNIT_PLAIN); do BUILD_DIR=$(abspath $(TEST_BUILD)) sh tests/unit/run.sh kbd_$$unit 1 > $(TEST_BUILD).$$unit.log 2>&1 \
+	    && grep -q '^PASS' $(TEST_BUILD).$$unit.log || { tail -20 $(TEST_BUILD).$$unit.log; exit 1; }; echo "PASS kbd_$$unit"; done
+	@$(call testbench,reduce,kbd_reduce_tb,$(RTL_FOR_TESTS) model/kbd_model_reduce_pkg.sv tests/unit/kbd_reduce_tb.sv,^PASS kbd_reduce_tb)
+	@$(call testbench,search,kbd_search_tb,$(RTL_FOR_TESTS) model/kbd_model_search_pkg.sv tests/unit/kbd_search_tb.sv,^PASS kbd_search_tb)
+	@$(call testbench,llr,kbd_llr_tb,$(RTL_FOR_TESTS) model/kbd_model_llr_pkg.sv tests/unit/kbd_llr_tb.sv,^kbd_llr_tb: PASS)
+	@$(call testbench,reduce_model,reduce_model_tb,rtl/kbd_pkg.sv model/kbd_model_reduce_pkg.sv tests/model/reduce_model_tb.sv,^PASS reduce_model_tb)
+	@$(call testbench,slice_model,slice_model_tb,rtl/kbd_pkg.sv $(MODEL_PACKAGES) model/kbd_model_pkg.sv tb/kbd_slice_tb_stimulus_pkg.sv tests/model/slice_model_tb.sv,^PASS slice_model_tb)
+
+
 ci:
 	@$(call ci_step,function checks)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(FUNCTION_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(FUNCTION_OUT)
+	@$(call ci_step,unit and model testbenches)
+	$(MAKE) --no-print-directory tests
 	@$(call ci_step,synthesis)
 	$(MAKE) --no-print-directory synth
 	@$(call ci_step,floorplan and placement)
