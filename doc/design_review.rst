@@ -101,19 +101,21 @@ A run that does not exist yet is marked as such.
        settings alone move the count by half. The planned 50,000 cells is held by the sizing rule,
        and core skew is measured by a script of our own over every ``core_clk`` sink, macro clock
        pins included.
-     - Cell counts in ``runs/``; the skew script is not written yet
+     - Cell counts in ``runs/runs.rst``; the skew script is not written yet
    * - 12
      - At K = 9 the one-cycle frontier loop does not close with a binary tree of minimums.
      - medium
      - The selector is named per K (binary tree up to 8, tree of 3-input minimums at 9), and K is
        chosen only among values whose loop closes at SS.
-     - One layer synthesized at each candidate K, loop slack recorded in ``runs/``
+     - One layer synthesized at each candidate K with ``make layer-k``, loop slack and the whole
+       slice's cells at each K in ``runs/2026-12-21-k-choice.rst``
    * - 13
      - The size table left out what placement adds (macro-input and shift hold buffers, clock tree),
        about 6,000 to 9,000 cells.
      - medium
      - Synthesized and placed counts are kept apart, and K is chosen on the placed total.
-     - Synthesized and placed counts side by side in ``runs/``
+     - Synthesized and placed counts side by side in ``runs/runs.rst``; the clock tree's share is not
+       measured yet
    * - 14
      - An ingress reset that falls just before an ``ingress_clk`` edge, while it gated tready and
        the write enable, could set some write-pointer bits and not others (0111 becoming 1111).

@@ -1,0 +1,53 @@
+Runs
+====
+
+Every run is flat, at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV, 35 ps setup and
+8 ps hold uncertainty, in ``func``. Placement figures use estimated wires and ideal clocks, since
+no clock tree has been built yet. Hold is therefore not repaired. Overflow is the trial global route
+on the placed design. The DRC count belongs to detailed routing, which has not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells (synth / placed)
+     - WNS / TNS (ps)
+     - Hold WNS at FF (ps)
+     - Overflow
+     - DRC
+     - Synthesized cell area (um2)
+     - Record
+   * - First full placement
+     - ``415befe`` with the reduction engine's files of that hour
+     - placement
+     - 142,425 / about 151,900
+     - +19.9 / 0
+     - -6.8
+     - 5 gcell edges, at most 5 tracks
+     - not run
+     - 20,060
+     - ``2026-12-21-first-placement.rst``
+   * - Clock gating in synthesis, 32 chains
+     - ``843de63``
+     - placement
+     - 117,113 / 123,469
+     - +30.1 / 0
+     - -6.7
+     - 34 gcell edges, at most 5 tracks
+     - not run
+     - 17,613
+     - ``2026-12-21-first-placement.rst``
+   * - CI from a clean checkout, 36 chains
+     - ``701d9a0``
+     - placement, equivalence, early sign-off
+     - 117,192 / 123,400
+     - +22.3 / 0
+     - -6.6 (TNS -515.8)
+     - 26 gcell edges, at most 2 tracks (17.8% of capacity used)
+     - not run
+     - 17,620
+     - ``2026-12-21-ci-placement.rst``
+
+Synthesis-only trials are in ``2026-12-21-unit-synthesis.rst`` and ``2026-12-21-k-choice.rst``.
