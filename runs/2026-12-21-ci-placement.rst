@@ -33,3 +33,27 @@ The picture (``doc/kbd_slice_place.png``) shows the macro row over the western h
 edge. The die is about 40% wider than the plan's 215 um because the slice is larger, so T no longer
 sits next to the LLR unit in the east. The LLR unit reads T once a frame and met timing here, so
 the row was left as it is for this trial.
+
+Second clean run
+----------------
+
+``make ci`` was run again on commit ``069973c``, after the parser's fix, the added testbench groups
+and with the mutants and the unit and model testbenches in the target. It took 13 minutes 36
+seconds and passed, with the mutation miss open in the pending list (25 of 30 over all modules;
+control logic passes).
+
+==================================  ======================================================
+Figure                              ``069973c``
+==================================  ======================================================
+Synthesis                           117,623 cells, 26,242 registers
+Placement                           123,783 cells and 6,098 taps
+Setup at SS, estimated wires        WNS -0.7 ps, TNS -0.7 ps (one endpoint)
+Hold at FF before the clock tree    WNS -9.2 ps, TNS -420.0 ps (not repaired yet)
+Trial global route                  18.2% of capacity, 4 gcell edges on M2 over by at most 2
+SLVT share                          5,873 of 129,889 instances (4.5%)
+==================================  ======================================================
+
+The worst path is again a product stage of layer 1's interference sum (``product_ir`` to ``b_2``),
+now 0.7 ps short, well inside the 59 ps allowed for this trial. The parser's RTL change moved the
+placement a little, and the same stage leads both runs, so it is the first candidate for a
+pipeline split or a stronger cell after the clock tree.

@@ -49,5 +49,15 @@ on the placed design. The DRC count belongs to detailed routing, which has not b
      - not run
      - 17,620
      - ``2026-12-21-ci-placement.rst``
+   * - CI from a clean checkout, with mutants and unit testbenches
+     - ``069973c``
+     - placement, equivalence, early sign-off
+     - 117,623 / 123,783
+     - -0.7 / -0.7
+     - -9.2 (TNS -420.0)
+     - 4 gcell edges on M2, at most 2 tracks (18.2% of capacity used)
+     - not run
+     - 17,653
+     - ``2026-12-21-ci-placement.rst``
 
 Synthesis-only trials are in ``2026-12-21-unit-synthesis.rst`` and ``2026-12-21-k-choice.rst``.
