@@ -60,4 +60,5 @@ on the placed design. The DRC count belongs to detailed routing, which has not b
      - 17,653
      - ``2026-12-21-ci-placement.rst``
 
-Synthesis-only trials are in ``2026-12-21-unit-synthesis.rst`` and ``2026-12-21-k-choice.rst``.
+Synthesis-only trials are in ``2026-12-21-unit-synthesis.rst`` and ``2026-12-21-k-choice.rst``, and
+the mutation runs in ``2026-12-21-mutants.rst``.
