@@ -35,9 +35,11 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/export.tcl flow/floorplan.tcl flow/laye
 PLACE_SCRIPTS := flow/config.mk flow/export.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan place place-report flow-cases picture early check-floorplan check-floorplan-bad equivalence \
-    equivalence-synthesis equivalence-layout layer-k tests ci clean FORCE
+.PHONY: all kit synth floorplan place cts grt route final clock-report clock-report-final clock-report-bad cts-report route-report place-report flow-cases picture layout-picture early check-floorplan check-floorplan-bad equivalence \
+    equivalence-synthesis equivalence-layout equivalence-final layer-k tests ci clean FORCE
 all: place
+
+include scripts/checks.mk
 
 # CONTENT STAMPS
 # A stage reruns when the checksum of its inputs changes, never for a newer date.
@@ -45,8 +47,8 @@ all: place
 define stamp_rule
 $(STAMPS)/$(1).sum: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } > $$$$new; \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call stamp_rule,kit,scripts/banned_cells.tcl $(VT_SLOW_LIBS)))
@@ -96,6 +98,92 @@ $(PLACE_DONE): $(STAMPS)/place.sum
 	DATABASE=$(FLOW_RESULTS)/3_place.odb DEF=$@ NETLIST=$(@D)/$(TOP)_place.v \
 	    PROOF_NETLIST=$(@D)/$(TOP)_place_proof.v $(PNR_RUN) flow/export.tcl
 
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage starts from the DEF that the stage before exported, so a stage reruns only when
+# that layout or its own scripts change.
+ROUTE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/route.mk) OPENROAD_EXE=$(PNR_EXE) \
+    FLOW_BUILD=$(abspath $(FLOW_BUILD)) KIT_BUILD=$(abspath $(KIT_BUILD))
+CTS_DONE := $(FLOW_BUILD)/cts/$(TOP)_cts.def
+GRT_DONE := $(FLOW_BUILD)/grt/$(TOP)_grt.def
+ROUTE_DONE := $(FLOW_BUILD)/route/$(TOP)_route.def
+FINAL_DIR := $(FLOW_BUILD)/final
+FINAL_DONE := $(FINAL_DIR)/$(TOP).def
+CTS_SCRIPTS := flow/config.mk flow/route.mk tools/route.mk flow/cts_setup.tcl flow/cts_repair.tcl $(FUNC_SDC)
+ROUTE_SCRIPTS := flow/config.mk flow/route.mk tools/route.mk flow/export.tcl tools/route_repair.tcl $(FUNC_SDC)
+
+$(eval $(call stamp_rule,cts,$(PLACE_DONE) $(CTS_SCRIPTS)))
+$(eval $(call stamp_rule,grt,$(CTS_DONE) $(ROUTE_SCRIPTS)))
+$(eval $(call stamp_rule,route,$(GRT_DONE) $(ROUTE_SCRIPTS)))
+$(eval $(call stamp_rule,final,$(ROUTE_DONE) $(ROUTE_SCRIPTS)))
+$(STAMPS)/cts.sum: $(PLACE_DONE)
+$(STAMPS)/grt.sum: $(CTS_DONE)
+$(STAMPS)/route.sum: $(GRT_DONE)
+$(STAMPS)/final.sum: $(ROUTE_DONE)
+
+# $(call export_stage,DATABASE,DEF)
+export_stage = mkdir -p $(dir $(2)) && DATABASE=$(FLOW_RESULTS)/$(1) DEF=$(2) $(PNR_RUN) flow/export.tcl
+
+cts: $(CTS_DONE)
+$(CTS_DONE): $(STAMPS)/cts.sum
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(ROUTE_MAKE) do-cts
+	$(call export_stage,4_cts.odb,$@)
+
+grt: $(GRT_DONE)
+$(GRT_DONE): $(STAMPS)/grt.sum
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(ROUTE_MAKE) do-5_1_grt
+	$(call export_stage,5_1_grt.odb,$@)
+
+route: $(ROUTE_DONE)
+$(ROUTE_DONE): $(STAMPS)/route.sum
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_*
+	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call export_stage,5_route.odb,$@)
+
+final: $(FINAL_DONE)
+$(FINAL_DONE): $(STAMPS)/final.sum
+	rm -f $(FLOW_RESULTS)/6_*
+	$(ROUTE_MAKE) do-finish
+	$(ROUTE_MAKE) do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	DATABASE=$(FLOW_RESULTS)/6_final.odb DEF=$@ NETLIST=$(FINAL_DIR)/$(TOP).v \
+	    PROOF_NETLIST=$(FINAL_DIR)/$(TOP)_proof.v $(PNR_RUN) flow/export.tcl
+
+# STAGE TIMING
+# Functional timing at both corners of a stage's database, estimated or extracted.
+# $(call timing_report,DATABASE,SDC,PARASITICS,DIR)
+timing_report = mkdir -p $(4) && $(ROUTE_MAKE) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) \
+    RUN_LOG_NAME_STEM=timing_report REPORT_DATABASE=$(1) REPORT_SDC=$(2) REPORT_PARASITICS=$(3) \
+    REPORT_DIR=$(abspath $(4)) > $(4)/timing.log 2>&1 || { tail -20 $(4)/timing.log; exit 1; }; cat $(4)/timing.txt
+
+cts-report: $(CTS_DONE) flow/timing_report.tcl
+	$(call timing_report,4_cts.odb,4_cts.sdc,placement,$(FLOW_BUILD)/cts/reports)
+
+route-report: $(ROUTE_DONE) flow/timing_report.tcl
+	$(call timing_report,5_route.odb,5_route.sdc,extracted,$(FLOW_BUILD)/route/reports)
+
+# CLOCK REPORT
+# Skew over every core_clk sink, SRAM clock pins included, against the 80 ps target.
+CLOCK_SKEW_LIMIT := 80
+# $(call clock_report,DATABASE,SDC,PARASITICS,REPORT)
+clock_report = mkdir -p $(dir $(4)) && $(ROUTE_MAKE) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) \
+    RUN_LOG_NAME_STEM=clock_report CLOCK_DATABASE=$(1) CLOCK_SDC=$(2) CLOCK_PARASITICS=$(3) \
+    CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_REPORT=$(abspath $(4)) > $(4:.txt=.log) 2>&1; \
+    status=$$?; grep '^clock_skew:' $(4:.txt=.log) || tail -5 $(4:.txt=.log); test $$status -eq 0
+
+clock-report: $(CTS_DONE) flow/clock_report.tcl
+	$(call clock_report,4_cts.odb,4_cts.sdc,placement,$(FLOW_BUILD)/cts/clock_report.txt)
+
+clock-report-final: $(FINAL_DONE) flow/clock_report.tcl
+	$(call clock_report,6_final.odb,6_final.sdc,extracted,$(FINAL_DIR)/clock_report.txt)
+
+# The placed layout has no tree, so its clock nets are bare wires from the port.
+clock-report-bad: $(PLACE_DONE) flow/clock_report.tcl
+	! ( $(call clock_report,3_place.odb,3_place.sdc,placement,$(FLOW_BUILD)/place/clock_report_bad.txt) )
+
 # PLACEMENT REPORT
 # Functional timing at both corners and a trial global route, from the placed database.
 PLACE_REPORT := $(FLOW_BUILD)/place/reports/summary.txt
@@ -134,6 +222,13 @@ $(PICTURE): $(PLACE_DONE) flow/picture.tcl
 	    openroad -exit -no_splash flow/picture.tcl 2>&1 | tail -3
 	test -s $@
 
+LAYOUT_PICTURE := doc/$(TOP)_layout.png
+layout-picture: $(LAYOUT_PICTURE)
+$(LAYOUT_PICTURE): $(FINAL_DONE) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DONE) PICTURE=$@ SHOW_ROUTING=1 FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash flow/picture.tcl 2>&1 | tail -3
+	test -s $@
+
 # CHECKS
 CHECK_FLOORPLAN_DEF ?= $(FLOORPLAN_DONE)
 CHECK_PLACED_DEF ?= $(PLACE_DONE)
@@ -165,6 +260,10 @@ equivalence-synthesis: $(NETLIST)
 
 equivalence-layout: $(PLACE_DONE)
 	$(call prove_layout,$(TOP),$(EQ_BUILD)/layout,$(NETLIST),$(PLACE_DONE:.def=_proof.v),$(SYNTH_LIBS))
+
+# The routed netlist against the synthesized one, with the same pairing of registers.
+equivalence-final: $(FINAL_DONE)
+	$(call prove_layout,$(TOP),$(EQ_BUILD)/final,$(NETLIST),$(FINAL_DIR)/$(TOP)_proof.v,$(SYNTH_LIBS))
 
 # K EXPLORATION
 # One search layer alone at the slow corner for each candidate K, with its cell count and the

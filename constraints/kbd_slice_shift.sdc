@@ -17,10 +17,10 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ingress_clk]
 
 # RESET INPUTS
-# Both resets assert asynchronously and are released through synchronisers, so they are
-# bounded to one core period with no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n ingress_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n ingress_rst_n}]
+# The tester holds both resets inactive through a shift, so they carry no timing in this mode.
+# Their functional bound of one core period cannot hold against the shift budget of 4 ns on
+# m_axis_tvalid, which the core reset gates directly.
+set_case_analysis 1 [get_ports {core_rst_n ingress_rst_n}]
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay

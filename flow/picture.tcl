@@ -12,8 +12,9 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set resolution [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron]) / 640.0}]
 
-# Placement view: cells, macros, pins and blockages, without the supply mesh and wires.
-# Display controls work only inside the viewer, so the view is drawn there and closed.
+# Cells, macros, pins and blockages without the supply mesh, and the signal wires of a routed
+# layout. Display controls work only inside the viewer, so the view is drawn there and closed.
+set ::show_routing [expr {[info exists ::env(SHOW_ROUTING)] && $::env(SHOW_ROUTING)}]
 set view {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -24,7 +25,7 @@ set view {
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible $::show_routing
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Detailed view" visible true

@@ -1,0 +1,19 @@
+# Settings from the clock tree on; those of synthesis, floorplan and placement stand in
+# config.mk, which this file reads first.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The tree is bounded in skew and in the slew at register pins. Timing is repaired in
+# cts_repair.tcl once the functional SDC has been read again against the built tree.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export FUNC_SDC_FILE = $(SDC_FILE)
+
+# ROUTING
+# After detailed routing the tree is evened out and timing repaired once more on extracted
+# wires, ahead of fill.
+include $(PROJECT_ROOT)/tools/route.mk
