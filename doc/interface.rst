@@ -29,8 +29,8 @@ Port               Dir    Width      Clock         Meaning
 ``m_axis_tvalid``  out    1          core_clk      slice has a beat, low while the core is in reset
 ``m_axis_tready``  in     1          core_clk      decoder takes the beat
 ``scan_en``        in     1                        scan shift enable, low in functional mode
-``scan_in``        in     18                       scan chain inputs
-``scan_out``       out    18                       scan chain outputs, tied low in the RTL
+``scan_in``        in     36                       scan chain inputs (0 to 33 core, 34 and 35 ingress)
+``scan_out``       out    36                       scan chain outputs, tied low in the RTL
 =================  =====  =========  ============  ===============================================
 
 Streams and layers are numbered 1 to 4 here. Complex values pack the real part in the low half
@@ -92,6 +92,7 @@ tuser bits    Meaning
 ============  ==================================================================================
 
 ``m_axis_tlast`` is high on the last beat of each group: its last vector, or its closing beat.
+``m_axis_tlast`` and ``m_axis_tuser`` are low whenever ``m_axis_tvalid`` is low.
 The group tag is the group's sequence number modulo 256, counted from 0 after a core reset over
 the groups that take a slot. A group takes a slot when its third channel beat arrives and its
 size is not 0. A group that takes no slot gives no beat.

@@ -94,7 +94,7 @@ module kbd_egress
       m_axis_tlast <= 1'b0;
     end else if (load) begin
       m_axis_tvalid <= head_present;
-      {m_axis_tlast, m_axis_tuser} <= head_beat[BEAT_W-1:DATA_W];
+      {m_axis_tlast, m_axis_tuser} <= head_present ? head_beat[BEAT_W-1:DATA_W] : '0;
     end
   end
 
