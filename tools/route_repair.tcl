@@ -9,9 +9,10 @@ source $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # CLOCK TREE
-# Routing moves the arrivals that the tree was balanced on, most near the root, so the tree is
-# evened out again on extracted wires.
-repair_clock_tree -max_skew 50 -no_timing -judge_by skew -extract_args [list -ext_model_file $rules]
+# The flops that the routed tree leaves early are delayed by hand. This runs ahead of the
+# router's own repairs, which leave the timer on estimated wires.
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 extract_parasitics -ext_model_file $rules
 source $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
