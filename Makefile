@@ -35,7 +35,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/export.tcl flow/floorplan.tcl flow/laye
 PLACE_SCRIPTS := flow/config.mk flow/export.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan place cts grt route final clock-report clock-report-final clock-report-bad cts-report route-report place-report flow-cases picture layout-picture early check-floorplan check-floorplan-bad equivalence \
+.PHONY: signoff all kit synth floorplan place cts grt route final clock-report clock-report-final clock-report-bad cts-report route-report place-report flow-cases picture layout-picture early check-floorplan check-floorplan-bad equivalence \
     equivalence-synthesis equivalence-layout equivalence-final layer-k tests ci clean FORCE
 all: place
 
@@ -110,7 +110,7 @@ ROUTE_DONE := $(FLOW_BUILD)/route/$(TOP)_route.def
 FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_DONE := $(FINAL_DIR)/$(TOP).def
 CTS_SCRIPTS := flow/config.mk flow/route.mk tools/route.mk flow/cts_setup.tcl flow/cts_repair.tcl $(FUNC_SDC)
-ROUTE_SCRIPTS := flow/config.mk flow/route.mk tools/route.mk flow/export.tcl tools/route_repair.tcl $(FUNC_SDC)
+ROUTE_SCRIPTS := flow/config.mk flow/route.mk tools/route.mk flow/export.tcl tools/route_repair.tcl flow/clock_balance.tcl $(FUNC_SDC)
 
 $(eval $(call stamp_rule,cts,$(PLACE_DONE) $(CTS_SCRIPTS)))
 $(eval $(call stamp_rule,grt,$(CTS_DONE) $(ROUTE_SCRIPTS)))
@@ -324,7 +324,7 @@ tests:
 
 ci:
 	@$(call ci_step,function checks)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(FUNCTION_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 	@$(call ci_step,unit and model testbenches)
 	$(MAKE) --no-print-directory tests
 	@$(call ci_step,synthesis)
@@ -339,7 +339,24 @@ ci:
 	@$(call ci_step,floorplan check)
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
+	@$(call ci_step,project checks on the placed layout)
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks-bad
 	@$(call ci_step,done)
+
+# SIGN-OFF
+# The layout from a clean checkout to GDS, the project's own checks on the routed layout, and the
+# sign-off command with its figures recorded. Every step runs, and any failure fails the target.
+SIGNOFF_JOBS := 4
+ROUTED_CHECKS := LAYOUT_NETLIST=$(FINAL_DIR)/$(TOP).v LAYOUT_DEF=$(FINAL_DONE) VT_LAYOUT=$(FINAL_DONE) \
+    RESET_NETLIST=$(FINAL_DIR)/$(TOP).v
+signoff: $(FINAL_DONE)
+	status=0; \
+	for step in layout-picture clock-report-final equivalence-final idle-power; do \
+	    $(MAKE) --no-print-directory $$step || status=1; done; \
+	$(MAKE) --no-print-directory checks $(ROUTED_CHECKS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_BUILD) $(KIT_BUILD)

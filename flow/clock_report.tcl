@@ -72,7 +72,15 @@ foreach row [lsort -index 0 $macro_pins] {
 }
 foreach clock [lsort [dict keys $sinks]] {
     set rows [lsort -real -index 0 [dict get $sinks $clock]]
-    puts $report "\n$clock earliest sinks"
+    set bins [dict create]
+    foreach row $rows {
+        dict incr bins [expr {int(floor([lindex $row 0] / 10.0)) * 10}]
+    }
+    puts $report "\n$clock sinks by arrival (10 ps bins)"
+    foreach bin [lsort -integer [dict keys $bins]] {
+        puts $report [format "  %5d ps %7d" $bin [dict get $bins $bin]]
+    }
+    puts $report "$clock earliest sinks"
     foreach row [lrange $rows 0 4] {
         puts $report [format "  %8.1f  %s" {*}$row]
     }

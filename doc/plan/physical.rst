@@ -74,6 +74,35 @@ Unit clock-gate enables          one cycle from a flop beside the gate, less the
 Crossings and reset inputs       ``set_max_delay`` of one core period, with ``set_false_path -hold``
 ===============================  ====================================================================
 
+Clock tree
+~~~~~~~~~~
+
+Both trees start at their ports at the middle of the south edge. The seven unit gates are moved
+next to the port before the tree is built, so each unit's subtree hangs from the root and is
+balanced against the free part of the tree. The SRAM clock pins are sinks of the register tree
+like any flop. The tree builder is held to 50 ps of skew and 60 ps of slew at register pins at
+SS, which keeps the clock-pin slew at TT under its 60 ps limit.
+
+On the routed wires the flops beside the root, the unit gates' enable flops among them, arrive
+up to 80 ps before the last sinks in the east. After detailed routing every group of them behind
+one leaf net gets one more buffer, which brings it within 70 ps of the latest sink at SS, and
+timing is then repaired once more on the extracted wires.
+
+Skew is measured by our own report over every ``core_clk`` sink, the SRAM clock pins included,
+at SS on extracted wires and without on-chip variation. The target is 80 ps.
+
+Routing and finish
+~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7. Antennas are checked after global
+and detailed routing, and the kit has no antenna rules of its own. Filler cells close the rows
+after routing, and the GDS is merged from the routed DEF and the cells' and macros' layouts.
+Each stage from the tree to the GDS starts from the DEF that the stage before exported and is
+redone only when that layout or its own scripts change.
+
+The slice is laid out flat, with no hardened partition, so sign-off times it flat and timing
+across a hierarchy has nothing to check.
+
 Kit update
 ~~~~~~~~~~
 
