@@ -118,3 +118,23 @@ slvt-share-bad:
 	    $(LAYOUT_NETLIST) > $(SLVT_BAD)/$(TOP).v
 	@! ( $(call slvt_share,$(SLVT_BAD)/$(TOP).v,$(SLVT_BAD)) ) > $(SLVT_BAD).log 2>&1
 	@grep '^slvt-share: FAIL [0-9]' $(SLVT_BAD).log
+
+# IDLE POWER
+# Sign-off's own power analysis on the routed layout, once for the sustained workload and once
+# for the idle window of the idle run, each in its own folder.
+IDLE_LIMIT := 15
+POWER_RUNS = $(BUILD)/signoff/power
+.PHONY: idle-power idle-power-bad
+idle-power:
+	@mkdir -p $(POWER_RUNS)
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only power --out $(POWER_RUNS)/workload \
+	    > $(POWER_RUNS)/workload.log 2>&1; tail -3 $(POWER_RUNS)/workload.log
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only power -D power=idle --out $(POWER_RUNS)/idle \
+	    > $(POWER_RUNS)/idle.log 2>&1; tail -3 $(POWER_RUNS)/idle.log
+	@python3 scripts/idle_power.py $(POWER_RUNS)/idle/report.json $(POWER_RUNS)/workload/report.json $(IDLE_LIMIT)
+
+# The workload's own report stands for the idle one, which gives a ratio of 100%.
+idle-power-bad:
+	@! python3 scripts/idle_power.py $(POWER_RUNS)/workload/report.json $(POWER_RUNS)/workload/report.json \
+	    $(IDLE_LIMIT) > $(POWER_RUNS)/bad.log 2>&1
+	@grep '^idle-power: FAIL [0-9]' $(POWER_RUNS)/bad.log

@@ -1,11 +1,17 @@
-include = "signoff/kbd_slice.limits.toml"
+include = ["signoff/kbd_slice.limits.toml", "signoff/kbd_slice_power_$power.toml"]
 design = "design.json"
 patience = 3
 
+# The power run is the sustained workload. With -D power=idle it is the idle window of the idle run.
+# A copy of the routed layout can be judged while the flow goes on, with -D layout=FOLDER.
+[vars]
+power = "workload"
+layout = "final"
+
 [files]
 synth = "build/flow/synth/kbd_slice.v"
-def = "build/flow/final/kbd_slice.def"
-gds = "build/flow/final/kbd_slice.gds"
+def = "build/flow/$layout/kbd_slice.def"
+gds = "build/flow/$layout/kbd_slice.gds"
 
 # MODES
 [[mode]]
@@ -49,6 +55,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, where the test pins of the clock gates that synthesis added also join scan_en, and the chains are stitched after the first global placement"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[120]", "m_axis_tdata[121]", "m_axis_tdata[122]", "m_axis_tdata[123]", "m_axis_tdata[124]", "m_axis_tdata[125]", "m_axis_tdata[126]", "m_axis_tdata[127]"]
+reason = "a beat carries 24 five-bit LLRs in bits 0 to 119, and the interface fixes bits 120 to 127 at zero"
 
 # PORT BUDGETS
 # Scan ports leave a fifth of the period outside the pin: of core_clk in func, and of the
@@ -94,6 +106,3 @@ name = "m_axis_*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
-# POWER
-[power]
-workload = "test=workload"
