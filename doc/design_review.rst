@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan of the slice was reviewed before design work by reviewers who had no part in it and
-worked from the requirements and the plan alone. A second reading of the revised plan added the
-reset and framing cases at the end of the table. Each row gives the failing case as it was shown,
+The plan's design review gave the thirteen findings at the head of the table, and a second
+reading of the plan added the reset and framing cases at the end. Each row gives the failing case as it was shown,
 its severity, what the design does about it, and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``) in the top-level testbench ``tb/kbd_slice_tb.sv``.
 A run that does not exist yet is marked as such.
@@ -76,7 +75,7 @@ A run that does not exist yet is marked as such.
      - medium
      - Every unit gate is held open while the core reset is asserted.
      - Bench ``+test=reset_core`` (reset while parked with a held context, then a new group); the
-       four-state reset simulation is not run yet
+       four-state reset simulation ``make reset-sim`` on the synthesized and routed netlists
    * - 9
      - The ingress FIFO reset contradicted itself: clearing it lost accepted beats, a cleared write
        pointer made a multi-bit Gray jump, and a flop-driven tready accepted a beat after a reset
@@ -86,7 +85,7 @@ A run that does not exist yet is marked as such.
        and a core reset empties the FIFO through a handshake. Both resets reach ``s_axis_tready``
        through their synchronizers (see case 14).
      - Bench ``+test=reset_ingress`` and ``+test=reset_core``; unit test
-       ``tests/unit/kbd_ingress_fifo_tb.sv``; sign-off crossings
+       ``tests/unit/tb_kbd_ingress_fifo.sv``; sign-off crossings
    * - 10
      - Power and IR drop would have been judged at TT, where leakage is about seven times lower
        than at SS.
@@ -101,7 +100,8 @@ A run that does not exist yet is marked as such.
        settings alone move the count by half. The planned 50,000 cells is held by the sizing rule,
        and core skew is measured by a script of our own over every ``core_clk`` sink, macro clock
        pins included.
-     - Cell counts in ``runs/runs.rst``; the skew script is not written yet
+     - Cell counts in ``runs/runs.rst``; core skew by ``make clock-report-final`` on the routed
+       layout
    * - 12
      - At K = 9 the one-cycle frontier loop does not close with a binary tree of minimums.
      - medium
@@ -114,15 +114,15 @@ A run that does not exist yet is marked as such.
        about 6,000 to 9,000 cells.
      - medium
      - Synthesized and placed counts are kept apart, and K is chosen on the placed total.
-     - Synthesized and placed counts side by side in ``runs/runs.rst``; the clock tree's share is not
-       measured yet
+     - Synthesized, placed and routed counts side by side in ``runs/runs.rst``, with the tree's
+       and the hold repair's shares in ``runs/2026-12-21-first-route.rst``
    * - 14
      - An ingress reset that falls just before an ``ingress_clk`` edge, while it gated tready and
        the write enable, could set some write-pointer bits and not others (0111 becoming 1111).
      - high
      - The ingress reset reaches ``s_axis_tready``, the write enable and every surviving flop only
        through its synchronizer, for assertion as well as release. The reset starts at that edge.
-     - Unit test ``tests/unit/kbd_ingress_fifo_tb.sv``; bench ``+test=reset_ingress``
+     - Unit test ``tests/unit/tb_kbd_ingress_fifo.sv``; bench ``+test=reset_ingress``
    * - 15
      - After a reset in mid-group, the rest of the old group was parsed as a new group (vectors
        taken as a channel matrix).
@@ -136,7 +136,7 @@ A run that does not exist yet is marked as such.
      - medium
      - ``s_axis_tready`` stays low from the ingress side's sight of the core reset until the
        pointers are aligned.
-     - Unit test ``tests/unit/kbd_ingress_fifo_tb.sv``; bench ``+test=reset_core``
+     - Unit test ``tests/unit/tb_kbd_ingress_fifo.sv``; bench ``+test=reset_core``
    * - 17
      - The decoder could not tell whether a truncated group's closing beat held a vector.
      - medium

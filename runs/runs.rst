@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run is flat, at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV, 35 ps setup and
-8 ps hold uncertainty, in ``func``. Placement figures use estimated wires and ideal clocks, since
-no clock tree has been built yet. Hold is therefore not repaired. Overflow is the trial global route
-on the placed design. The DRC count belongs to detailed routing, which has not been run.
+8 ps hold uncertainty, in ``func``. Placement figures use estimated wires and ideal clocks, and
+hold is not repaired before the tree. Overflow is the trial global route on the placed design, or
+the flow's global route after the tree. Routed figures are sign-off's, over both modes and SS,
+TT and FF, on extracted wires. The DRC count is the router's.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +60,27 @@ on the placed design. The DRC count belongs to detailed routing, which has not b
      - not run
      - 17,653
      - ``2026-12-21-ci-placement.rst``
+
+   * - First routed layout, whole sign-off
+     - ``f5a5c9d``
+     - GDS, whole sign-off
+     - 116,704 / 123,235 (146,146 routed)
+     - +21.1 / 0
+     - +16.8 (every corner)
+     - 1 gcell edge over by 1 track, with free tracks
+     - 0
+     - 19,691 (at the floorplan)
+     - ``2026-12-21-first-route.rst``
+   * - Early clock sinks padded after routing
+     - ``d2013a5``
+     - GDS
+     - 116,704 / 123,235 (146,185 routed)
+     - see the whole sign-off of this layout
+     - see the whole sign-off of this layout
+     - 1 gcell edge over by 1 track, with free tracks
+     - 0
+     - 19,691 (at the floorplan)
+     - ``2026-12-21-first-route.rst``
 
 Synthesis-only trials are in ``2026-12-21-unit-synthesis.rst`` and ``2026-12-21-k-choice.rst``, and
 the mutation runs in ``2026-12-21-mutants.rst``.

@@ -161,6 +161,29 @@ One layer was synthesized alone at each K, and its frontier loop closes at SS at
 entries of a row a cycle with half the multipliers, and the egress is deeper at small K. So
 ``KBEST`` is 8, the value nearest 50,000 placed cells.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``f5a5c9d``. From here on an RTL change needs a reason from a report,
+a review or a failing test, named in its commit message. The outline is fixed as a target from
+the frozen netlist:
+
+=======================================  ============================================
+Item                                     Value
+=======================================  ============================================
+Synthesized cells                        116,704, of them 26,239 registers
+Standard-cell area at the floorplan      19,691 um2 (after the scan swap)
+Macro area                               9,480.2 um2 (eight macros)
+Core at 53% starting utilization         298.296 x 184.680 um (55,089 um2)
+Die, 1.6:1 with a 2 um margin            302.400 x 189.000 um
+=======================================  ============================================
+
+The routed layout holds 146,185 standard cells, 22,226 um2 and 57.6% of the core with the
+macros. Of the growth from placement, about 2,700 cells are the clock trees and about 19,800 are
+hold buffers. Of the 15,746 hold buffers that the repair after the tree inserted, 73% drive a
+scan input directly, because a flop's output runs to the next flop's scan input with little
+delay.
+
 Sustained throughput
 ~~~~~~~~~~~~~~~~~~~~
 
