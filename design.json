@@ -84,7 +84,9 @@
       "+test=reset_ingress",
       "+test=reset_core",
       "+test=limits",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=reciprocal",
+      "+test=counter"
     ]
   },
   "spec": "doc/plan.rst",

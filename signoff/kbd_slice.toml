@@ -119,19 +119,19 @@ output_ns = [0.0, 4.0]
 [[coverage.exclude]]
 module = "kbd_backtransform"
 text = ["default: coordinate_ok[2*j+part] = 1'b1;"]
-reason = "the modulation comes from a context word, which the reduction writes from a configuration the parser accepted; the parser discards every configuration with the reserved code 3, so no stream's code here is 3"
+reason = "the modulation comes from a context word, which the reduction writes from a configuration the parser accepted. The parser discards every configuration with the reserved code 3, so no stream's code here is 3"
 
 [[coverage.exclude]]
 module = "kbd_llr_scale"
 text = ["default:   used_bits = 3'd0;"]
-reason = "the vector's modulation is loaded from a context word, which holds only accepted configurations; the parser discards every configuration with the reserved code 3, so no stream's code here is 3"
+reason = "the vector's modulation is loaded from a context word, which holds only accepted configurations. The parser discards every configuration with the reserved code 3, so no stream's code here is 3"
 
 [[coverage.exclude]]
 module = "kbd_reduce_sequencer"
 text = ["default: state <= IDLE;"]
-reason = "state has three bits and seven named codes; reset sets IDLE and every assignment names one of the seven, so the eighth code never occurs"
+reason = "state has three bits and seven named codes. Reset sets IDLE and every assignment names one of the seven, so the eighth code never occurs"
 
 [[coverage.exclude]]
 module = "kbd_layer"
 text = ["capture_diagonal <= diagonal_code[13] ? 13'd0 : diagonal_code[12:0];"]
-reason = "R(i,i) in the context word is never negative: the engine writes each diagonal as INV_GAIN times a CORDIC norm, whose vectoring x never falls below 0, or after a swap as x times the old diagonal with the CORDIC's unit x clamped at 0; the field rounds it and saturates at +8191, so bit 13 is never set"
+reason = "R(i,i) in the context word is never negative: the engine writes each diagonal as INV_GAIN times a CORDIC norm, whose vectoring x never falls below 0, or after a swap as x times the old diagonal with the CORDIC's unit x clamped at 0. The field rounds it and saturates at +8191, so bit 13 is never set"
