@@ -92,7 +92,9 @@ A run that does not exist yet is marked as such.
      - high
      - Power is judged at SS. Cells are RVT by default, LVT where slack needs it and SLVT on the
        tightest loops, with Vt recovery after routing.
-     - Sign-off power and IR at SS and the idle-power script; not run yet
+     - Sign-off power and IR at SS in the whole sign-off, and ``make idle-power``, which reads
+       sign-off's power analysis of the idle window against the workload (8.1% of standard-cell
+       power)
    * - 11
      - The size ceiling is loose and core skew is not among the limits.
      - high as reported

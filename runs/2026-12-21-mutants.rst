@@ -42,8 +42,12 @@ Later runs
      - 25 of 30 (83.3%)
      - passed
      - fresh-channel groups
+   * - ``f6cd2d4``
+     - 28 of 30 (93.3%)
+     - passed (17 of 20)
+     - ``+test=reciprocal`` and ``+test=counter``, a wider ``+test=limits``
 
-The same five mutants survive over all modules:
+Up to ``069973c`` the same five mutants survived over all modules:
 
 * ``kbd_reduce_cordic.sv`` line 134, bit 20 of the saturation bound -2^25 inverted. No input
   within the Q0.11 range of H brings the CORDIC near that bound.
@@ -60,5 +64,15 @@ The same five mutants survive over all modules:
 
 Two sets of groups were added to the short-group run for the last three (twelve groups at LLR scales
 of 1 to 4 with every modulation of stream 4, then 64 groups of four vectors with a fresh channel
-each and scales of 1 to 6). Both pass on the RTL, and neither caught them. The miss stands in
-``signoff/pending``.
+each and scales of 1 to 6). Both pass on the RTL, and neither caught them.
+
+Two new runs then aimed at them directly. ``+test=reciprocal`` sends six groups whose reduction
+result turns on low bits of the reciprocal: three channels are found as the run goes, where
+bit 9 of the stored reciprocal decides a rounding, and three are fixed in the bench, where bit 13
+of the reciprocal's partial product decides one (an offline search found about one such channel
+in 28,000, too slow to repeat in every run, so the bench only checks that each still qualifies).
+``+test=counter`` sends 32 vectors whose LLR of stream 4's first bit depends on the update made
+when a closer candidate replaces the best one, at every modulation of stream 4 and LLR scales 0
+and 1. With both, the run of ``f6cd2d4`` caught 28 of 30. The CORDIC bound, which no legal
+input reaches, and the context unit's gate test pin, which changes only power, still survive. In
+control logic one mutant was set aside by the tool and replaced, which leaves 17 of 20.
