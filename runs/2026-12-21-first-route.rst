@@ -77,9 +77,54 @@ Figure                        Layout of ``f5a5c9d``             Layout of ``d201
 Standard cells (routed)       146,146                           146,185
 Core skew, own report         81.2 ps                           66.5 ps
 Router violations             0                                 0
-Sign-off setup and hold       all pass (func, shift; SS TT FF)  see the next whole run
-Static IR drop, VDD           2.45%                             see the next whole run
+Sign-off setup and hold       all pass, +21.1 / +16.8 ps        all pass, +21.1 / +17.3 ps
+Static IR drop, VDD           2.45%                             2.45%
 ============================  ================================  ===============================
+
+Whole sign-off of the layout of ``d2013a5``
+-------------------------------------------
+
+``signoff run signoff/kbd_slice.toml -j 4 --record`` at commit ``f6cd2d4`` (the testbench with
+twelve runs) took 82 minutes and ended:
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 6027 of 27901 compare points rest on 20000 random cycles
+    PASS  mutants      2 of 2 items passed
+    OPEN  crossings    4 of 5 items passed
+    SIGNOFF OPEN kbd_slice (not signed off): 27 passed; open: crossings
+
+Its figures went to ``runs/signoff.csv``. Beside it, the project's own checks ran on the same
+routed layout:
+
+===========================================  ============================================================
+Check                                        Result
+===========================================  ============================================================
+Setup, worst over modes and corners          +21.1 ps (``func``, SS); ``shift`` +914 ps
+Hold, worst over modes and corners           +17.3 ps (FF); SS +37.9 ps, TT +25.5 ps
+Core clock arrival (sign-off figure)         395 ps SS, 278 ps TT, 212 ps FF
+Static IR drop                               2.45% on VDD, 2.19% on VSS
+Power at SS, workload                        66.58 mW, of which 42.95 mW in the macros
+Coverage                                     100% of lines and of branches
+Mutants                                      28 of 30 over all modules, 17 of 20 in control logic
+Core skew (``make clock-report-final``)      66.5 ps, insertion 269 ps
+Scan shift (``make scan-shift``)             36 of 36 chains
+Four-state reset (``make reset-sim``)        0 of 4 control ports unknown
+Utilization (``make utilization``)           53.0% at the floorplan, 57.6% routed
+SLVT share (``make slvt-share``)             8.2% of standard cells
+Idle power (``make idle-power``)             8.1% of the workload's standard-cell power
+Equivalence, synthesis to routing            proved in 7 s, scan held off
+===========================================  ============================================================
+
+The first idle-power reading was 40.5%, because the ratio took total power. The SRAMs' fixed
+3 mW each then dominates the idle window (25.0 of 26.9 mW). The target counts standard cells,
+which draw 1.92 mW idle against 23.64 mW under the workload, and the script now takes the
+macros' share off both.
+
+A clean checkout's ``make final`` rebuilt the same routed DEF byte for byte. Its GDS differs only
+in the time stamps of the stream's records.
 
 Cell growth
 -----------

@@ -71,16 +71,17 @@ TT and FF, on extracted wires. The DRC count is the router's.
      - 0
      - 19,691 (at the floorplan)
      - ``2026-12-21-first-route.rst``
-   * - Early clock sinks padded after routing
-     - ``d2013a5``
-     - GDS
+   * - Early clock sinks padded after routing, whole sign-off
+     - ``d2013a5`` (sign-off at ``f6cd2d4``)
+     - GDS, whole sign-off (OPEN, crossings)
      - 116,704 / 123,235 (146,185 routed)
-     - see the whole sign-off of this layout
-     - see the whole sign-off of this layout
+     - +21.1 / 0
+     - +17.3 (every corner)
      - 1 gcell edge over by 1 track, with free tracks
      - 0
      - 19,691 (at the floorplan)
      - ``2026-12-21-first-route.rst``
 
+The whole sign-off's figures are in ``signoff.csv``, which ``signoff run --record`` writes.
 Synthesis-only trials are in ``2026-12-21-unit-synthesis.rst`` and ``2026-12-21-k-choice.rst``, and
 the mutation runs in ``2026-12-21-mutants.rst``.
