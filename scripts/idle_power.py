@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Idle standard-cell power of the slice against its sustained-workload one, from two sign-off reports."""
 import json
 import sys
 
