@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan's design review gave the thirteen findings at the head of the table, and a second
-reading of the plan added the reset and framing cases at the end. Each row gives the failing case as it was shown,
+reading of the plan added the reset and framing cases that follow them. The sign-off crossing
+report on the first routed layout gave row 18, which changed the reset scheme, and a review of the
+changed reset chapter by a reviewer who had only the requirements and that chapter gave rows 19
+to 26. Each row gives the failing case as it was shown,
 its severity, what the design does about it, and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``) in the top-level testbench ``tb/kbd_slice_tb.sv``.
 A run that does not exist yet is marked as such.
@@ -145,3 +148,75 @@ A run that does not exist yet is marked as such.
      - A group that ends short is always closed by a separate beat with no vector, all LLR fields
        zero and the truncation flag set.
      - Bench ``+test=reset_ingress``
+   * - 18
+     - ``core_rst_n`` reached the next-state logic of 729 ``core_clk`` flops and ``m_axis_tvalid``
+       through the raw reset ANDed with the synchronised one. A reset that falls 15 ps before a
+       clock edge reaches some of them before the edge and some after it, so a multi-bit state
+       (unit enables, context pointers, an SRAM write enable, the flush request) holds a mix of
+       reset and running bits for a cycle, and a flop can go metastable.
+     - high
+     - The core reset is asserted and released through its synchroniser alone and starts at its
+       output edge. ``m_axis_tvalid`` is ANDed with the synchronised reset, with no path from the
+       port. The fan-out meets the period without a registered tree.
+     - Sign-off ``crossings`` on the routed netlist; bench ``+test=reset_core``; four-state reset
+       simulation (``make reset-sim``)
+   * - 19
+     - A cut and a flush that overlap (both resets released together at power-up, or a core reset
+       while a cut drains) would take the cut position from the write pointer before the flush
+       clears it, so the marker would never be given and ``s_axis_tready`` would stay low.
+     - high
+     - The RTL already takes a cut position only in the run state after the flush completes, and
+       serves the request as a level. The chapter now says so.
+     - Power-up in every bench run; bench ``+test=reset_core``
+   * - 20
+     - After a 3-cycle core reset the ingress side saw the flush request only 15.7 ns after the
+       fall, so a configuration beat offered after ``core_rst_n`` rose was accepted and then
+       discarded by the flush.
+     - high
+     - The shortest legal core pulse is 16 cycles (18.8 ns), so ``s_axis_tready`` is low before
+       ``core_rst_n`` rises. A beat accepted while ``core_rst_n`` is low is discarded, and the
+       source sends its configuration beat after the rise.
+     - Bench ``+test=reset_core``
+   * - 21
+     - The shortest pulses ignored the synchroniser's setup and hold window: a raw edge inside it
+       can be taken one edge late, so a 3-cycle core pulse gave the gated units one reset edge and
+       a 1-cycle ingress pulse could be missed.
+     - medium
+     - One edge of every pulse counts as lost. The shortest legal pulses are 3 ingress cycles and
+       16 core cycles.
+     - Interface specification, section "Resets"; the bench drives no shorter pulse
+   * - 22
+     - A core reset withdraws ``m_axis_tvalid`` from a beat that the decoder has not taken, so its
+       group gets no closing beat.
+     - medium
+     - ``core_rst_n`` is also the reset of the ``m_axis`` interface, and the decoder's receive side
+       must be reset with it. The interface specification says so.
+     - Bench ``+test=reset_core`` (reset with the decoder stalled)
+   * - 23
+     - The chapter said both that the reset reaches about 730 flops and that it clears every core
+       flop.
+     - medium
+     - The reset reaches the control flops (valid flags, pointers, state machines, counters, unit
+       enables). Data registers have no reset and a valid flag qualifies each of them.
+     - Four-state reset simulation (``make reset-sim``) and gate-level runs from random starts
+   * - 24
+     - The AND gate on ``m_axis_tvalid`` drives an output port, so its path has the 470 ps output
+       budget and not the full period.
+     - low
+     - The chapter names the path under the output budget, where sign-off times it.
+     - Sign-off ``slack`` (output setup of ``m_axis_tvalid`` in ``func``)
+   * - 25
+     - The first accepted beat after each reset was given as an approximate figure that a correct
+       design can beat (46 ns after a core reset in some phases, against a stated 55 ns).
+     - low
+     - The interface gives the derived range, 46 to 58 ns after ``core_rst_n`` rises, and at least
+       6 ``ingress_clk`` edges after an ingress reset.
+     - Bench ``+test=reset_core`` and ``+test=reset_ingress`` (a transfer offered in the first
+       cycle after each reset)
+   * - 26
+     - A slice held in core reset keeps every unit clock gate open, which would break the idle
+       power target if the baseband parked slices by their reset.
+     - low
+     - The interface specification states that an idle slice is parked by idling its stream,
+       never by holding its reset.
+     - Idle power (``make idle-power``) on the idle run's window

@@ -26,7 +26,7 @@ Port               Dir    Width      Clock         Meaning
 ``m_axis_tdata``   out    128        core_clk      LLRs of one vector, or zero
 ``m_axis_tuser``   out    11         core_clk      group tag and status flags
 ``m_axis_tlast``   out    1          core_clk      last beat of a group
-``m_axis_tvalid``  out    1          core_clk      slice has a beat, low while the core is in reset
+``m_axis_tvalid``  out    1          core_clk      slice has a beat, low from the start of a core reset
 ``m_axis_tready``  in     1          core_clk      decoder takes the beat
 ``scan_en``        in     1                        scan shift enable, low in functional mode
 ``scan_in``        in     36                       scan chain inputs (0 to 33 core, 34 and 35 ingress)
@@ -183,7 +183,7 @@ domains. After either reset the source must send a configuration beat before its
 ======================  ====================================  ====================================
 Item                    Ingress reset alone                   Core reset alone
 ======================  ====================================  ====================================
-Shortest legal pulse    1 ``ingress_clk`` cycle               2 ``core_clk`` cycles
+Shortest legal pulse    3 ``ingress_clk`` cycles              16 ``core_clk`` cycles
 ``s_axis_tready``       Low from the edge at which the        Low from the ingress side's sight of
                         synchronised reset asserts, until     the flush request (at most 4
                         the core has taken the cut marker     ``ingress_clk`` cycles after
@@ -192,23 +192,39 @@ Shortest legal pulse    1 ``ingress_clk`` cycle               2 ``core_clk`` cyc
 Beats already accepted  Kept and processed. The group in      Discarded, together with beats
                         progress is closed at the last        accepted before the ingress side saw
                         accepted beat                         the request
-``m_axis_*``            Unaffected                            ``m_axis_tvalid`` low while in reset.
-                                                              Slot numbering restarts at 0
-First accepted beat     About 5 ``ingress_clk`` cycles after  About 55 ns after ``core_rst_n``
-                        the synchronised reset ends with an   rises, once the handshake completes
-                        empty FIFO, later while the core
-                        drains beats ahead of the marker
+``m_axis_*``            Unaffected                            ``m_axis_tvalid`` low from the edge at
+                                                              which the core reset starts. Slot
+                                                              numbering restarts at 0
+First accepted beat     At least 6 ``ingress_clk`` edges      46 to 58 ns after ``core_rst_n``
+                        after the synchronised reset ends     rises, by the clocks' phase, once
+                        with an empty FIFO, later while the   the handshake completes
+                        core drains beats ahead of the marker
 ======================  ====================================  ====================================
 
-A shorter ingress pulse may be missed, which is the same as no reset, because only the
-synchroniser samples ``ingress_rst_n``. A core pulse shorter than two cycles is not allowed.
+Each reset is asserted and released through a two-flop synchroniser of its own clock, so a reset
+needs its clock running to take effect. A raw reset edge may be taken one clock edge late, and a
+pulse shorter than one cycle may be missed, which is the same as no reset. Shorter pulses than
+the table's are not allowed. With 16 core cycles the ingress side has lowered ``s_axis_tready``
+before ``core_rst_n`` rises, and a beat accepted while ``core_rst_n`` is low is discarded. The
+source sends its configuration beat after the reset port rises, for either reset.
+
+The core reset starts at the edge at which the synchronised reset asserts, which is the second
+``core_clk`` edge after ``core_rst_n`` falls, and ends at the second edge after ``core_rst_n``
+rises. A beat on ``m_axis_*`` transferred at the edge at which the reset starts, or before it, is
+complete and counts as delivered. From that edge ``m_axis_tvalid`` is low until the egress has a
+beat again after the reset, so no beat is transferred at the third edge after ``core_rst_n`` falls
+or later while the reset lasts. ``core_rst_n`` is also the reset of the ``m_axis`` interface: a
+beat offered and not yet taken when the reset starts is withdrawn, its group gets no closing beat,
+and the decoder's receive side must be reset with ``core_rst_n``.
+
+A slice held in core reset keeps every unit clock running, so an idle slice is parked by
+idling its stream, never by holding its reset.
 
 The ingress reset starts at the edge at which the synchronised reset asserts, which is the second
 ``ingress_clk`` edge after ``ingress_rst_n`` falls. A beat accepted at that edge or before it
-comes ahead of the cut. For a one-cycle pulse this means that a configuration beat offered across
-the pulse can be accepted before the cut and then dropped with the group that it opens, because
-the parser discards beats after the cut until the next configuration beat. The source must offer
-its configuration beat again after the reset.
+comes ahead of the cut. With a pulse of at least 3 cycles the cut always comes before
+``ingress_rst_n`` rises, and the parser discards beats after the cut until the next
+configuration beat, which the source sends after the rise.
 
 An ingress reset that cuts a group closes it as the table of malformed input describes: a group
 with its matrix complete ends short with the vectors accepted before the reset and a closing beat,

@@ -1,11 +1,10 @@
-// Two-flop reset synchroniser with an asynchronously asserted copy.
+// Two-flop reset synchroniser: the raw reset reaches nothing but its first stage.
 module kbd_reset_sync
   import kbd_pkg::*;
 (
   input  logic clk,
   input  logic rst_n_raw,
-  output logic rst_n_sync,
-  output logic rst_n_async
+  output logic rst_n_sync
 );
 
   logic first_stage;
@@ -14,8 +13,5 @@ module kbd_reset_sync
     first_stage <= rst_n_raw;
     rst_n_sync <= first_stage;
   end
-
-  // The only asynchronous path in the design. Only core-domain logic may use it.
-  assign rst_n_async = rst_n_raw & rst_n_sync;
 
 endmodule

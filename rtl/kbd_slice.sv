@@ -28,24 +28,22 @@ module kbd_slice
 
   // RESETS
   logic ingress_rst_n_sync;
-  logic core_rst_n_async;
+  logic core_rst_n_sync;
   logic core_reset;
 
   kbd_reset_sync u_ingress_reset_sync (
     .clk         (ingress_clk),
     .rst_n_raw   (ingress_rst_n),
-    .rst_n_sync  (ingress_rst_n_sync),
-    .rst_n_async ()
+    .rst_n_sync  (ingress_rst_n_sync)
   );
 
   kbd_reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .rst_n_raw   (core_rst_n),
-    .rst_n_sync  (),
-    .rst_n_async (core_rst_n_async)
+    .rst_n_sync  (core_rst_n_sync)
   );
 
-  assign core_reset = ~core_rst_n_async;
+  assign core_reset = ~core_rst_n_sync;
 
   // UNIT CLOCKS
   logic parser_clk;
@@ -323,8 +321,8 @@ module kbd_slice
     .credit_count  (credit_count)
   );
 
-  // No beat is offered from the moment the core reset is asserted, before its first clock edge.
-  assign m_axis_tvalid = egress_tvalid & core_rst_n_async;
+  // No beat is offered from the edge at which the core reset starts, one cycle before the egress clears.
+  assign m_axis_tvalid = egress_tvalid & core_rst_n_sync;
 
   // CLOCK GATES
   kbd_clock_ctrl u_clock_ctrl (

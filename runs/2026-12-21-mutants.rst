@@ -2,7 +2,7 @@ Mutation runs
 =============
 
 ``signoff run signoff/kbd_slice.toml --only mutants`` reads the RTL through a second front end,
-draws 30 mutants over all modules and 20 in control logic, and runs the ten testbench runs on each.
+draws 30 mutants over all modules and 20 in control logic, and runs every testbench run on each.
 
 First run (commit ``c7df52b``)
 ------------------------------
@@ -46,6 +46,10 @@ Later runs
      - 28 of 30 (93.3%)
      - passed (17 of 20)
      - ``+test=reciprocal`` and ``+test=counter``, a wider ``+test=limits``
+   * - ``5581470`` with the reset change
+     - 28 of 30 (93.3%)
+     - passed (17 of 20)
+     - core reset asserted through its synchroniser, testbench to the new reset rule
 
 Up to ``069973c`` the same five mutants survived over all modules:
 
@@ -76,3 +80,87 @@ when a closer candidate replaces the best one, at every modulation of stream 4 a
 and 1. With both, the run of ``f6cd2d4`` caught 28 of 30. The CORDIC bound, which no legal
 input reaches, and the context unit's gate test pin, which changes only power, still survive. In
 control logic one mutant was set aside by the tool and replaced, which leaves 17 of 20.
+
+Synchronised core reset
+-----------------------
+
+The core reset is now asserted as well as released through its two-flop synchroniser. The
+testbench follows the new rule. A beat taken at the first two ``core_clk`` edges after
+``core_rst_n`` falls is compared with the model as delivered, and a beat at the third edge or
+later in the reset fails the run. ``+test=reset_core`` now takes two waiting beats at those edges
+with the egress full, and its shortest pulse is three cycles. With no mutant on, all twelve runs
+pass, also from a start of all ones. The score is unchanged:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 793 s
+   all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   survivor 11 (all): rtl/kbd_reduce_cordic.sv:134: bit 20 of a constant inverted in
+     'rounded < -(CORDIC_W+1)'(2**(FIX_W-1))', in the logic of u_reduce.u_cordic.unit_z
+   survivor 27 (all): rtl/kbd_clock_gate.sv:12: u_clock_ctrl.u_ctx_gate.scan_en stuck at 1
+     at pin SE of u_clock_ctrl.u_ctx_gate.u_cell
+
+The control survivors are 98 (``kbd_reduce_format.sv`` line 136), 99 (``kbd_layer.sv`` line 563)
+and 101 (``kbd_reduce_recip.sv`` line 87). We have not analysed them, and none was set aside this
+time.
+
+CORDIC saturation bound
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant is in the clamp of ``unit_z``, the z part of the unit vector. The unit vector comes
+from the inverse rotations applied to (``CORDIC_START``, 0, 0), and the input enters only through
+the 28 signs that vectoring recorded. Each micro-rotation i is a half turn scaled by
+1 + 2^(1-2i), so the fourteen of them scale the length by the gain K = 1.758400. The start is
+2^18 / K in the state, which has 18 fraction bits, so the result has length 2^18, that is 1.0.
+The truncating shifts add a few least significant bits. We ran all 4^14 sign choices through the
+RTL's arithmetic in a short C program outside the repository, and the z part stays within -262,161
+and +262,165 in the state, or -8,193 and +8,193 after rnd(., 5).
+
+A word has 13 integer bits, sign included, and 13 fraction bits, so the clamp sits at the most
+negative word, -2^25 least significant bits or -4096.0. The mutant moves it to -2^25 + 2^20, or
+-3968.0. The largest magnitude that any input reaches at that point is 1.0001, legal or not,
+which is about 4,000 times less than either bound. The clamp therefore never acts, and the mutant changes no
+output. The prover did not settle the 14-step sequence within its time, so the mutant stays a
+survivor.
+
+=============================================  ==================  ===========
+Quantity                                       Word LSBs (2^-13)   Value
+=============================================  ==================  ===========
+Largest abs(z) after rounding, all signs       8,193               1.0001
+Clamp                                          -33,554,432         -4096.0
+Clamp with the mutant                          -32,505,856         -3968.0
+=============================================  ==================  ===========
+
+Context unit's gate test pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the test pin stuck at 1 the context store is clocked in every cycle. Each of its registers
+has an enable, so no port changes and only idle power shows the fault. The plan's section on unit
+clock gating (chapter "Clocks, floorplan and budgets") stops a unit's whole clock subtree when it
+has no work, so in the idle window of ``+test=idle`` no unit clock may pass an edge. The plan
+gives no allowance in edges. The enables fall within a cycle of the last work, and the window
+opens 200 cycles after the last beat.
+
+We tried a check that counts the rising edges of the seven unit clocks (``dut.parser_clk`` to
+``dut.egress_clk``) inside the idle window and fails on any. On the RTL all seven counts were 0.
+With the test pin tied to 1 in a copy of the RTL, the run failed as it should:
+
+.. code-block:: text
+
+   ERROR 5398.4 ns idle: the context store clock ran 2000 edges in the idle window
+
+The check was not kept, because sign-off rejects any reference from the testbench into the design
+and the mutant runs simulate a flat netlist in which those nets have no names. The mutants check
+would then not run at all:
+
+.. code-block:: text
+
+   fail bench/inside: 7 places where the bench reaches inside the design:
+     tb/kbd_slice_tb.sv:287 dut.egress_clk, tb/kbd_slice_tb.sv:287 dut.llr_clk, ...
+   %Error: ... Can't find definition of 'egress_clk' in dotted variable/method: 'dut.egress_clk'
+
+The clock controller's unit testbench does catch the fault (``ERROR 589: unit 2: edge 1,
+clock_on was 0``), but it is not among the runs that the mutant score counts. Sign-off's power
+analysis of the idle window should show the six context macros clocked. We did not run it with
+the fault in. The mutant stays a survivor, and 28 of 30 is above the bar of 26.

@@ -52,38 +52,57 @@ with ``set_false_path -hold``, because the protocol and not the clock relation h
 Resets
 ~~~~~~
 
-Both resets come through ``kbd_reset_sync``, two plain flops that sample the raw reset. The core
-domain uses ``rst_n_async``, the raw reset ANDed with the synchronised one, so the core reset
-asserts at once and is released after two edges. The ingress domain uses ``rst_n_sync`` alone for
-assertion and release. The raw ingress reset therefore reaches no surviving flop, no write enable
-and not ``s_axis_tready``, and a reset edge close to a clock edge cannot set some pointer bits and
-not others. The ingress reset starts at the edge at which ``rst_n_sync`` falls.
+Both resets come through ``kbd_reset_sync``, two plain flops that sample the raw reset, and each
+domain uses ``rst_n_sync`` alone for assertion and release. A raw reset port therefore reaches
+nothing but the first flop of its synchroniser: no surviving flop, no write enable, no clock gate
+and no output port. A reset edge close to a clock edge cannot set some bits of a pointer, an enable
+or a state register and not others. Each reset starts at the edge at which its ``rst_n_sync``
+falls, which is the second edge of its clock after the raw reset falls, and it ends at the edge at
+which ``rst_n_sync`` rises again.
+
+The core reset leaves ``kbd_reset_sync`` as one flop output and reaches, in the same cycle
+through a buffer tree, the synchronous reset of about 730 control flops (valid flags, pointers,
+state machines, counters and the unit enable flops) and ``m_axis_tvalid``. Data registers have no
+reset, and a valid flag qualifies each of them. The tree is an ordinary ``core_clk`` path and
+meets the period at SS with room to spare, so no registered distribution tree is needed and the
+reset adds no latency beyond the synchroniser's two edges. ``m_axis_tvalid`` is the egress valid
+flop ANDed with ``rst_n_sync``, so it falls at the edge at which the reset starts, one edge before
+the egress valid flop clears. That AND gate drives the output port, so its path from
+``rst_n_sync`` is timed against the 470 ps output budget of ``m_axis_*``, not the full period.
 
 No flop has a reset of its own beyond these tables. The core reset is synchronous everywhere,
-and every unit clock gate is held open while it is asserted.
+and every unit clock gate is held open while it is asserted. A slice held in core reset is
+therefore clocked in full, so the baseband parks an idle slice by idling its stream, never by
+holding its reset.
 
 =========================  ==================================  ==================================
 Item                       Ingress reset alone                 Core reset alone
 =========================  ==================================  ==================================
-Clears                     ready flop, flush handshake state   every core flop: read pointer (to
-                           and acknowledge                     0), head register, cut state,
-                                                               parser, H buffer, descriptors,
-                                                               slot counter, staging pointers,
-                                                               write registers, commit count and
-                                                               all other units
+Clears                     ready flop, flush handshake state   every core control flop: read
+                           and acknowledge                     pointer (to 0), head register, cut
+                                                               state, parser, H buffer,
+                                                               descriptors, slot counter, staging
+                                                               pointers, write registers, commit
+                                                               count and all other units
 Sets                       cut request                         flush request
 Keeps                      write pointer, storage, read        macro contents, FIFO storage and
                            pointer synchronizer                the whole ingress side
-Shortest legal pulse       1 ingress cycle                     2 core cycles
-First accepted beat        about 5 ingress cycles after        about 55 ns after ``core_rst_n``
-                           ``rst_n_sync`` rises (empty FIFO,   rises (bench minimum 55 ns)
-                           bench minimum 20.3 ns)
+Shortest legal pulse       3 ingress cycles                    16 core cycles
+First accepted beat        at least 6 ingress edges after      46 to 58 ns after ``core_rst_n``
+                           ``rst_n_sync`` rises (empty FIFO)   rises, by the clocks' phase
 =========================  ==================================  ==================================
 
-A core pulse of two cycles is the minimum because the synchroniser then holds ``core_reset`` for
-at least three edges. The enable flops catch the first, and every gated unit sees at least two.
-An ingress pulse of one cycle is caught by the synchroniser's first flop. A shorter one may be
-missed, and that is the same as no reset, because nothing else samples ``ingress_rst_n``.
+A raw reset edge that falls in a synchroniser flop's setup and hold window may be taken at that
+edge or the next, so one edge of every pulse counts as lost. An ingress pulse of three cycles is
+then always caught, and the synchronised reset asserts before the raw one rises, so the cut comes
+before any beat that the source offers after ``ingress_rst_n`` rises. A core pulse of 16 cycles
+(18.8 ns) holds ``core_reset`` for at least 15 edges, and the ingress side sees the flush request
+(at most 3 core cycles and 3 ingress cycles after the fall, 15.7 ns) and lowers
+``s_axis_tready`` before ``core_rst_n`` rises. A beat accepted while ``core_rst_n`` is low is
+discarded with the flush, so the source sends its configuration beat after ``core_rst_n`` rises.
+Shorter pulses are not allowed. A pulse shorter than one cycle may be missed, and that is the same
+as no reset, because nothing else samples the raw reset. Since the assertion is synchronous, a
+reset needs its clock running to take effect.
 
 **Ingress reset alone.** From the edge at which ``rst_n_sync`` falls, ``s_axis_tready`` is low
 and the write pointer cannot move. One edge later the ingress side raises ``cut_request``. The
@@ -112,6 +131,12 @@ accepted after that point is lost. The core reads nothing until it sees the ackn
 Beats accepted before the ingress side sees the request are discarded: those not yet read when the
 reset asserted, and those accepted in the at most 4 ingress cycles that the request takes to
 arrive. The parser then discards up to the next configuration beat.
+
+The core takes a cut position only in its run state, after the flush handshake has completed,
+and it serves ``cut_request`` as a level. A cut that was pending when a core reset started, or
+that an ingress reset raises during the flush, is therefore served after the flush, against the
+cleared write pointer. A position taken before the flush would wait for a read pointer that the
+flush has moved past, and ``s_axis_tready`` would stay low.
 
 The core ignores the acknowledge for 31 cycles after its reset ends. A core reset that starts
 just after a previous flush has dropped its request could otherwise see that flush's acknowledge

@@ -230,8 +230,9 @@ cycle ahead, so the egress clock passes every edge at which ``out_valid`` is hig
 ``m_axis_tvalid`` leaves a flop without ``clock_on``. It is safe because the enable of the cycle
 in which it rises comes from the beat being in the LLR unit or the FIFO one cycle earlier, and in
 every later cycle from ``m_axis_tvalid`` itself, so the egress clock passes every edge at which
-the decoder can take a beat. The top ANDs ``m_axis_tvalid`` with the asynchronous core reset, so
-no beat is offered while the core is in reset.
+the decoder can take a beat. The top ANDs ``m_axis_tvalid`` with the synchronised core reset, so
+no beat is offered from the edge at which the core reset starts, one edge before the synchronous
+reset clears the egress valid flop.
 
 Both units use the synchronous core reset. It clears every valid flag, the pointers, the count,
 ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``, the handshake copy and ``credit_count``.

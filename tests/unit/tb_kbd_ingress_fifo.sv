@@ -17,7 +17,7 @@ module tb_kbd_ingress_fifo;
   logic ingress_rst_n = 1'b0;
   logic core_rst_n = 1'b0;
   logic ingress_rst_n_sync;
-  logic core_rst_n_async;
+  logic core_rst_n_sync;
   logic core_reset;
 
   // Both clocks wander by a few picoseconds a half period so that their phase drifts.
@@ -34,18 +34,16 @@ module tb_kbd_ingress_fifo;
   kbd_reset_sync u_ingress_reset (
     .clk(ingress_clk),
     .rst_n_raw(ingress_rst_n),
-    .rst_n_sync(ingress_rst_n_sync),
-    .rst_n_async()
+    .rst_n_sync(ingress_rst_n_sync)
   );
 
   kbd_reset_sync u_core_reset (
     .clk(core_clk),
     .rst_n_raw(core_rst_n),
-    .rst_n_sync(),
-    .rst_n_async(core_rst_n_async)
+    .rst_n_sync(core_rst_n_sync)
   );
 
-  assign core_reset = ~core_rst_n_async;
+  assign core_reset = ~core_rst_n_sync;
 
   // DUT
   logic [AXIS_W-1:0] s_axis_tdata;
@@ -229,10 +227,12 @@ module tb_kbd_ingress_fifo;
     ingress_rst_n = 1'b1;
   endtask
 
+  // Each cycle is counted at the longest period that the wander gives, so a pulse never spans
+  // fewer core edges than its cycles.
   task automatic core_pulse(input int cycles);
     #($urandom_range(1, CORE_PERIOD - 1));
     core_rst_n = 1'b0;
-    #(cycles * CORE_PERIOD);
+    #(cycles * (CORE_PERIOD + 4));
     core_rst_n = 1'b1;
     release_time[1] = $realtime;
     waiting_first[1] = 1'b1;
@@ -303,7 +303,7 @@ module tb_kbd_ingress_fifo;
     offer_percent = 100;
     repeat (20) begin
       run_for($urandom_range(20, 200));
-      core_pulse(2);
+      core_pulse(3);
     end
     offer_percent = 80;
     drain();
@@ -319,10 +319,10 @@ module tb_kbd_ingress_fifo;
     directed("core reset just after a flush ends");
     offer_percent = 100;
     repeat (150) begin
-      core_pulse(2);
+      core_pulse(3);
       wait (u_dut.core_state == 2'd1);
       #($urandom_range(0, 16 * CORE_PERIOD));
-      core_pulse(2);
+      core_pulse(3);
       run_for($urandom_range(60, 200));
     end
     offer_percent = 80;
@@ -331,13 +331,13 @@ module tb_kbd_ingress_fifo;
     directed("core reset while the old acknowledge is in flight");
     offer_percent = 100;
     repeat (60) begin
-      core_pulse(2);
+      core_pulse(3);
       wait (u_dut.flush_state == 2'd2);
       wait (u_dut.flush_state == 2'd0);
       #($urandom_range(0, 6 * CORE_PERIOD));
       if (u_dut.core_state != 2'd2)
         core_rst_n = 1'b0;
-      #(2 * CORE_PERIOD);
+      #(3 * (CORE_PERIOD + 4));
       core_rst_n = 1'b1;
       run_for($urandom_range(100, 200));
     end
@@ -346,7 +346,7 @@ module tb_kbd_ingress_fifo;
 
     directed("ingress reset just after a flush ends");
     repeat (10) begin
-      core_pulse(2);
+      core_pulse(3);
       wait (u_dut.core_state == 2'd1);
       #($urandom_range(0, 8 * CORE_PERIOD));
       ingress_pulse(1);
@@ -357,7 +357,7 @@ module tb_kbd_ingress_fifo;
     directed("overlapping resets");
     repeat (10) begin
       fork
-        core_pulse($urandom_range(2, 20));
+        core_pulse($urandom_range(3, 20));
         begin
           #($urandom_range(0, 30000));
           ingress_pulse($urandom_range(1, 5));
@@ -374,7 +374,7 @@ module tb_kbd_ingress_fifo;
       run_for($urandom_range(10, 300));
       case ($urandom_range(0, 3))
         0: ingress_pulse($urandom_range(1, 4));
-        1: core_pulse($urandom_range(2, 6));
+        1: core_pulse($urandom_range(3, 6));
         default: begin
         end
       endcase
