@@ -100,7 +100,8 @@ $(PLACE_DONE): $(STAMPS)/place.sum
 
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage starts from the DEF that the stage before exported, so a stage reruns only when
-# that layout or its own scripts change.
+# that layout or its own scripts change. A stage clears only its own results: a rerun that
+# exports the same layout leaves the later stages' results standing.
 ROUTE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/route.mk) OPENROAD_EXE=$(PNR_EXE) \
     FLOW_BUILD=$(abspath $(FLOW_BUILD)) KIT_BUILD=$(abspath $(KIT_BUILD))
@@ -126,19 +127,19 @@ export_stage = mkdir -p $(dir $(2)) && DATABASE=$(FLOW_RESULTS)/$(1) DEF=$(2) $(
 
 cts: $(CTS_DONE)
 $(CTS_DONE): $(STAMPS)/cts.sum
-	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_*
 	$(ROUTE_MAKE) do-cts
 	$(call export_stage,4_cts.odb,$@)
 
 grt: $(GRT_DONE)
 $(GRT_DONE): $(STAMPS)/grt.sum
-	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	rm -f $(FLOW_RESULTS)/5_*
 	$(ROUTE_MAKE) do-5_1_grt
 	$(call export_stage,5_1_grt.odb,$@)
 
 route: $(ROUTE_DONE)
 $(ROUTE_DONE): $(STAMPS)/route.sum
-	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_*
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route*
 	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call export_stage,5_route.odb,$@)
 

@@ -3,7 +3,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CLOCK_DATABASE) $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 if {$::env(CLOCK_PARASITICS) eq "extracted"} {
+    # Extraction fills the database, and the timer takes its result from the SPEF file.
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $::env(CLOCK_REPORT)].spef
+    file mkdir [file dirname $spef]
+    write_spef $spef
+    read_spef $spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

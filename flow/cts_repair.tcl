@@ -8,7 +8,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing_helper
+# CTS_REPAIR_ARGS carries the repair's own options, which keep it from padding endpoints that
+# already meet the hold margin.
+repair_timing_helper {*}$::env(CTS_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -31,3 +31,29 @@ detailed_placement
 foreach inst $unit_gates {
     utl::info FLW 141 "[$inst getName] at [join [lmap value [$inst getLocation] {format %.2f [expr {$value / double($dbu)}]}] { }]"
 }
+
+# PORT BUFFERS
+# Every input port must reach its logic through a buffer or inverter of its own. Repair took the
+# one that placement put on core_rst_n, which feeds a single flop, so these are kept untouched.
+set index 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+        continue
+    }
+    if {[$bterm getName] in {core_clk ingress_clk}} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set pins [lmap iterm $loads { get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" }]
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_R -load_pins $pins \
+        -buffer_name port_buffer_$index -net_name port_buffer_net_$index
+    set buffer [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+    set_dont_touch [get_cells [$buffer getName]]
+    utl::info FLW 142 "[$bterm getName] given buffer [$buffer getName]"
+    incr index
+}
+detailed_placement

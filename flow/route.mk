@@ -13,6 +13,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export FUNC_SDC_FILE = $(SDC_FILE)
 
+# HOLD
+# Repair after the tree works on estimated wires. It keeps only 5 ps in hand, because the repair
+# on extracted wires after detailed routing sets the final hold margin.
+export HOLD_SLACK_MARGIN = 5
+
+# GLOBAL ROUTING
+# Setup is met at global routing before any repair, and hold read on global routes is still an
+# estimate, so both are left to the repair on extracted wires after detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ROUTING
 # After detailed routing the tree is evened out and timing repaired once more on extracted
 # wires, ahead of fill.

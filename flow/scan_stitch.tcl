@@ -126,6 +126,8 @@ proc by_x {a b} { expr {[lindex $a 1] - [lindex $b 1]} }
 proc by_y {a b} { expr {[lindex $a 2] - [lindex $b 2]} }
 
 set chains {}
+set group_hops 0
+set path_hops 0
 dict for {port flops} $domains {
     set count [dict get $chain_counts $port]
     set placed [lmap inst $flops { concat [list $inst] [center_of $inst] }]
@@ -136,7 +138,33 @@ dict for {port flops} $domains {
         set half [expr {[llength $strip] / 2}]
         set up [lsort -command by_y [lrange $strip 0 [expr {$half - 1}]]]
         set down [lreverse [lsort -command by_y [lrange $strip $half end]]]
-        set order [lmap entry [concat $up $down] { lindex $entry 0 }]
+        set path [lmap entry [concat $up $down] { lindex $entry 0 }]
+
+        # A hop between flops behind different clock gates sees the skew between their subtrees
+        # and needs hold buffers in shift. The flops of one gate therefore follow each other, and
+        # the gates take their places along the path by their median flop.
+        set groups [dict create]
+        set position 0
+        foreach inst $path {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $position]
+            incr position
+        }
+        set ranked {}
+        dict for {clock_net members} $groups {
+            lappend ranked [list [lindex $members [expr {[llength $members] / 2}] 1] $members]
+        }
+        set order {}
+        foreach entry [lsort -integer -index 0 $ranked] {
+            foreach member [lindex $entry 1] {
+                lappend order [lindex $member 0]
+            }
+        }
+        incr group_hops [expr {[dict size $groups] - 1}]
+        foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+            if {[[$a findITerm CLK] getNet] ne [[$b findITerm CLK] getNet]} {
+                incr path_hops
+            }
+        }
 
         # Never end on a synchroniser's first stage: swap it with the nearest earlier flop.
         for {set k [expr {[llength $order] - 1}]} {$k >= 0} {incr k -1} {
@@ -206,6 +234,7 @@ close $report
 dict for {port flops} $domains {
     puts "scan stitch: $port [llength $flops] flops on [dict get $chain_counts $port] chains"
 }
+puts "scan stitch: $group_hops hops between clock-gate groups, against $path_hops in location order"
 set lengths [lmap {index order} $chains { llength $order }]
 puts "scan stitch: [dict size $chains] chains, [dict size $first_stages] synchroniser first stages,\
     lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"

@@ -6,7 +6,12 @@ load_design $::env(REPORT_DATABASE) $::env(REPORT_SDC)
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 if {$::env(REPORT_PARASITICS) eq "extracted"} {
+    # Extraction fills the database, and the timer takes its result from the SPEF file.
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef $::env(REPORT_DIR)/extracted.spef
+    file mkdir [file dirname $spef]
+    write_spef $spef
+    read_spef $spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

@@ -164,9 +164,12 @@ entries of a row a cycle with half the multipliers, and the egress is deeper at 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``f5a5c9d``. From here on an RTL change needs a reason from a report,
-a review or a failing test, named in its commit message. The outline is fixed as a target from
-the frozen netlist:
+The RTL was first frozen at commit ``f5a5c9d``. From there on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message. One such change followed: the
+sign-off crossing report showed the raw core reset reaching 729 flops, and the core reset is now
+asserted through its synchroniser alone (design review, row 18). The RTL is frozen again at commit
+``31d622e``, with the outline unchanged. The outline was fixed as a target from the netlist of
+the first freeze:
 
 =======================================  ============================================
 Item                                     Value
