@@ -35,7 +35,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/export.tcl flow/floorplan.tcl flow/laye
 PLACE_SCRIPTS := flow/config.mk flow/export.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: signoff all kit synth floorplan place cts grt route final clock-report clock-report-final clock-report-bad cts-report route-report place-report flow-cases picture layout-picture early check-floorplan check-floorplan-bad equivalence \
+.PHONY: signoff all kit synth floorplan place cts grt route final clock-report clock-report-final clock-report-eco clock-report-bad cts-report route-report place-report flow-cases picture layout-picture unit-picture early check-floorplan check-floorplan-bad equivalence \
     equivalence-synthesis equivalence-layout equivalence-final layer-k tests ci clean FORCE
 all: place
 
@@ -169,8 +169,8 @@ route-report: $(ROUTE_DONE) flow/timing_report.tcl
 # CLOCK REPORT
 # Skew over every core_clk sink, SRAM clock pins included, against the 80 ps target.
 CLOCK_SKEW_LIMIT := 80
-# $(call clock_report,DATABASE,SDC,PARASITICS,REPORT)
-clock_report = mkdir -p $(dir $(4)) && $(ROUTE_MAKE) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) \
+# $(call clock_report,DATABASE,SDC,PARASITICS,REPORT[,FLOW_MAKE])
+clock_report = mkdir -p $(dir $(4)) && $(or $(5),$(ROUTE_MAKE)) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) \
     RUN_LOG_NAME_STEM=clock_report CLOCK_DATABASE=$(1) CLOCK_SDC=$(2) CLOCK_PARASITICS=$(3) \
     CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_REPORT=$(abspath $(4)) > $(4:.txt=.log) 2>&1; \
     status=$$?; grep '^clock_skew:' $(4:.txt=.log) || tail -5 $(4:.txt=.log); test $$status -eq 0
@@ -228,6 +228,13 @@ layout-picture: $(LAYOUT_PICTURE)
 $(LAYOUT_PICTURE): $(FINAL_DONE) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DONE) PICTURE=$@ SHOW_ROUTING=1 FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_splash flow/picture.tcl 2>&1 | tail -3
+	test -s $@
+
+# The README's picture: the routed layout's cells coloured by unit, with the macros named.
+UNIT_PICTURE := doc/$(TOP)_units.png
+unit-picture: $(UNIT_PICTURE)
+$(UNIT_PICTURE): $(FINAL_DONE) flow/unit_picture.py
+	DEF=$(FINAL_DONE) PICTURE=$@ FLOW_HOME=$(FLOW_HOME) python3 flow/unit_picture.py
 	test -s $@
 
 # CHECKS
@@ -345,19 +352,40 @@ ci:
 	$(MAKE) --no-print-directory checks-bad
 	@$(call ci_step,done)
 
+# KIT UPDATE, ECO AND HAND-OFF VIEWS
+include scripts/eco_checks.mk
+include eco/eco.mk
+kit: kit-update
+
+# The ECO layout's clock report, on the raised extraction rules.
+clock-report-eco: $(ECO_DONE) flow/clock_report.tcl
+	$(call clock_report,6_final.odb,6_final.sdc,extracted,$(ECO_BUILD)/clock_report.txt,$(ECO_MAKE))
+
 # SIGN-OFF
-# The layout from a clean checkout to GDS, the project's own checks on the routed layout, and the
-# sign-off command with its figures recorded. Every step runs, and any failure fails the target.
+# Both levels from a clean checkout to GDS: the frozen layout and the kit update's ECO on it. Each
+# gets the project's own checks and the sign-off command with its figures recorded. Every step
+# runs, and any failure fails the target.
 SIGNOFF_JOBS := 4
 ROUTED_CHECKS := LAYOUT_NETLIST=$(FINAL_DIR)/$(TOP).v LAYOUT_DEF=$(FINAL_DONE) VT_LAYOUT=$(FINAL_DONE) \
     RESET_NETLIST=$(FINAL_DIR)/$(TOP).v
+ECO_CHECKS := LAYOUT_NETLIST=$(ECO_BUILD)/$(TOP).v LAYOUT_DEF=$(ECO_DONE) VT_LAYOUT=$(ECO_DONE) \
+    RESET_NETLIST=$(ECO_BUILD)/$(TOP).v CHECK_BUILD=$(BUILD)/checks/eco
+ECO_POWER := SIGNOFF_CONFIG=signoff/$(TOP)_eco.toml POWER_RUNS=$(BUILD)/signoff/power_eco
 signoff: $(FINAL_DONE)
 	status=0; \
-	for step in layout-picture clock-report-final equivalence-final idle-power; do \
+	for step in unit-picture layout-picture clock-report-final equivalence-final idle-power; do \
 	    $(MAKE) --no-print-directory $$step || status=1; done; \
 	$(MAKE) --no-print-directory checks $(ROUTED_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory eco || exit 1; \
+	for step in eco-checks clock-report-eco equivalence-eco; do \
+	    $(MAKE) --no-print-directory $$step || status=1; done; \
+	$(MAKE) --no-print-directory idle-power $(ECO_POWER) || status=1; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
+include flow/views.mk
+
 clean:
-	rm -rf $(FLOW_BUILD) $(KIT_BUILD)
+	rm -rf $(FLOW_BUILD) $(KIT_BUILD) $(ECO_BUILD) $(VIEWS_BUILD)

@@ -4,7 +4,7 @@ load_design $::env(CLOCK_DATABASE) $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 if {$::env(CLOCK_PARASITICS) eq "extracted"} {
     # Extraction fills the database, and the timer takes its result from the SPEF file.
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef [file rootname $::env(CLOCK_REPORT)].spef
     file mkdir [file dirname $spef]
     write_spef $spef

@@ -7,7 +7,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 if {$::env(REPORT_PARASITICS) eq "extracted"} {
     # Extraction fills the database, and the timer takes its result from the SPEF file.
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(REPORT_DIR)/extracted.spef
     file mkdir [file dirname $spef]
     write_spef $spef

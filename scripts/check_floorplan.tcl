@@ -293,7 +293,7 @@ proc scan_sinks {net port} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI" && [regexp {^SDF} $master]} {
                 lappend flops $inst
-            } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {$pin eq "A" && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 lappend pending [[$inst findITerm Y] getNet]
             }
         }
