@@ -359,7 +359,7 @@ kit: kit-update
 
 # The ECO layout's clock report, on the raised extraction rules.
 clock-report-eco: $(ECO_DONE) flow/clock_report.tcl
-	$(call clock_report,6_final.odb,6_final.sdc,extracted,$(ECO_BUILD)/clock_report.txt,$(ECO_MAKE))
+	$(call clock_report,6_final.odb,6_1_fill.sdc,extracted,$(ECO_BUILD)/clock_report.txt,$(ECO_MAKE))
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS: the frozen layout and the kit update's ECO on it. Each
