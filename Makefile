@@ -365,7 +365,9 @@ clock-report-eco: $(ECO_DONE) flow/clock_report.tcl
 # Both levels from a clean checkout to GDS: the frozen layout and the kit update's ECO on it. Each
 # gets the project's own checks and the sign-off command with its figures recorded. Every step
 # runs, and any failure fails the target.
+# Each level's run is a release run, which allows nothing open, and records its figures.
 SIGNOFF_JOBS := 4
+SIGNOFF_FLAGS := --record --release
 ROUTED_CHECKS := LAYOUT_NETLIST=$(FINAL_DIR)/$(TOP).v LAYOUT_DEF=$(FINAL_DONE) VT_LAYOUT=$(FINAL_DONE) \
     RESET_NETLIST=$(FINAL_DIR)/$(TOP).v
 ECO_CHECKS := LAYOUT_NETLIST=$(ECO_BUILD)/$(TOP).v LAYOUT_DEF=$(ECO_DONE) VT_LAYOUT=$(ECO_DONE) \
@@ -376,13 +378,13 @@ signoff: $(FINAL_DONE)
 	for step in unit-picture layout-picture clock-report-final equivalence-final idle-power; do \
 	    $(MAKE) --no-print-directory $$step || status=1; done; \
 	$(MAKE) --no-print-directory checks $(ROUTED_CHECKS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco || exit 1; \
 	for step in eco-checks clock-report-eco equivalence-eco; do \
 	    $(MAKE) --no-print-directory $$step || status=1; done; \
 	$(MAKE) --no-print-directory idle-power $(ECO_POWER) || status=1; \
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 include flow/views.mk

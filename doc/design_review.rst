@@ -5,7 +5,7 @@ The plan's design review gave the thirteen findings at the head of the table, an
 reading of the plan added the reset and framing cases that follow them. The sign-off crossing
 report on the first routed layout gave row 18, which changed the reset scheme, and a review of the
 changed reset chapter by a reviewer who had only the requirements and that chapter gave rows 19
-to 26. Each row gives the failing case as it was shown,
+to 26. Rows 27 and 28 come from a reading of the first routed layout's records. Each row gives the failing case as it was shown,
 its severity, what the design does about it, and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``) in the top-level testbench ``tb/kbd_slice_tb.sv``.
 A run that does not exist yet is marked as such.
@@ -62,16 +62,19 @@ A run that does not exist yet is marked as such.
        asynchronous-reset flop would have remained after the ECO.
      - high
      - The banned list covers every cell with a logic function, sequential cells and clock gates
-       included. The reset synchronizers use scan flops with the raw reset ANDed onto the output.
-     - Banned-list script at synthesis; the ECO's banned count is not run yet
+       included. The reset synchronizers are built from scan flops.
+     - Banned-list script at synthesis; the ECO's banned count (``make banned-count``) on the ECO
+       netlist, 0 banned instances
    * - 7
      - Banned families with no replacement (FAx1, HAxp5, MAJIxp5, three-group AOI and OAI) would
        force a logic restructure in the ECO.
      - medium
      - The banned list is derived before the first synthesis, and families that lose every member
-       are kept out of synthesis from the start.
-     - Count of such instances in the synthesized netlist (``make synth``); the ECO equivalence
-       proof is not run yet
+       are kept out of synthesis from the start. The repair after routing also takes the
+       dont-use list, which the flow's routing step had left unset (it had taken 2,277 HB delay
+       cells of an emptied family).
+     - Count of such instances in the synthesized netlist (``make synth``); the ECO's equivalence
+       proof (``make equivalence-eco``) and sign-off ``frozen`` (logic) on the ECO layout
    * - 8
      - Units behind closed root clock gates never saw their reset, so the egress valid stayed X at
        power-up and slot flags survived a core reset while parked.
@@ -220,3 +223,20 @@ A run that does not exist yet is marked as such.
      - The interface specification states that an idle slice is parked by idling its stream,
        never by holding its reset.
      - Idle power (``make idle-power``) on the idle run's window
+   * - 27
+     - A seventh of the first routed layout's cells were hold buffers (19,777), 11,428 of them on
+       scan inputs: scan hops between flops behind different clock gates saw tens of ps of skew and
+       were repaired to +20 ps where 0 ps is the requirement.
+     - medium
+     - Chains take the flops of one clock gate in turn, repair pads no endpoint that meets the
+       margin, the margins follow the measured difference to sign-off, and our own timing reports
+       now read extracted wires (they had read pin loads only).
+     - ``runs/2026-12-21-hold-repair.rst``: 2,393 hold buffers, sign-off hold +5.3 ps at FF
+   * - 28
+     - The context unit's clock gate with its test pin stuck at 1 survived every mutant run, since
+       no run fails when a unit is clocked all the time.
+     - low
+     - No check at the ports can see it: every register of the context store has an enable, so
+       only power changes, and the sign-off bench may not reach inside the design. The mutant
+       stays listed as surviving.
+     - Unit testbench ``tests/unit/tb_kbd_clock_ctrl.sv`` fails on it; ``runs/2026-12-21-mutants.rst``
