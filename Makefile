@@ -35,7 +35,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/export.tcl flow/floorplan.tcl flow/laye
 PLACE_SCRIPTS := flow/config.mk flow/export.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: signoff all kit synth floorplan place cts grt route final clock-report clock-report-final clock-report-eco clock-report-bad cts-report route-report place-report flow-cases picture layout-picture unit-picture early check-floorplan check-floorplan-bad equivalence \
+.PHONY: signoff release all kit synth floorplan place cts grt route final clock-report clock-report-final clock-report-eco clock-report-bad cts-report route-report place-report flow-cases picture layout-picture unit-picture early check-floorplan check-floorplan-bad equivalence \
     equivalence-synthesis equivalence-layout equivalence-final layer-k tests ci clean FORCE
 all: place
 
@@ -365,9 +365,8 @@ clock-report-eco: $(ECO_DONE) flow/clock_report.tcl
 # Both levels from a clean checkout to GDS: the frozen layout and the kit update's ECO on it. Each
 # gets the project's own checks and the sign-off command with its figures recorded. Every step
 # runs, and any failure fails the target.
-# Each level's run is a release run, which allows nothing open, and records its figures.
 SIGNOFF_JOBS := 4
-SIGNOFF_FLAGS := --record --release
+SIGNOFF_FLAGS := --record
 ROUTED_CHECKS := LAYOUT_NETLIST=$(FINAL_DIR)/$(TOP).v LAYOUT_DEF=$(FINAL_DONE) VT_LAYOUT=$(FINAL_DONE) \
     RESET_NETLIST=$(FINAL_DIR)/$(TOP).v
 ECO_CHECKS := LAYOUT_NETLIST=$(ECO_BUILD)/$(TOP).v LAYOUT_DEF=$(ECO_DONE) VT_LAYOUT=$(ECO_DONE) \
@@ -385,6 +384,15 @@ signoff: $(FINAL_DONE)
 	$(MAKE) --no-print-directory idle-power $(ECO_POWER) || status=1; \
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+# RELEASE
+# Release runs of both levels, which allow nothing open and compare their figures with the ones
+# that make signoff recorded, so they run after it on the same build.
+release:
+	status=0; \
+	for config in $(SIGNOFF_CONFIG) signoff/$(TOP)_eco.toml; do \
+	    signoff run $$config -j $(SIGNOFF_JOBS) --release || status=1; done; \
 	exit $$status
 
 include flow/views.mk
