@@ -209,13 +209,16 @@ A run that does not exist yet is marked as such.
      - The chapter names the path under the output budget, where sign-off times it.
      - Sign-off ``slack`` (output setup of ``m_axis_tvalid`` in ``func``)
    * - 25
-     - The first accepted beat after each reset was given as an approximate figure that a correct
-       design can beat (46 ns after a core reset in some phases, against a stated 55 ns).
+     - The first accepted beat after each reset was given as an approximate figure, not a bound
+       that a testbench can check.
      - low
-     - The interface gives the derived range, 46 to 58 ns after ``core_rst_n`` rises, and at least
-       6 ``ingress_clk`` edges after an ingress reset.
+     - The interface gives the range derived edge by edge: the synchroniser's two edges, the
+       31-cycle blanking and the flush request's way back through the ingress side put the first
+       beat 55 to 61 ns after ``core_rst_n`` rises. The review's own figure (46 to 58 ns) left out
+       the blanking's last edge and the ready flop, and the bench's sweep of 299 release phases
+       read 55.5 to 60.2 ns. An ingress reset takes at least 6 ``ingress_clk`` edges.
      - Bench ``+test=reset_core`` and ``+test=reset_ingress`` (a transfer offered in the first
-       cycle after each reset)
+       cycle after each reset, checked against the range)
    * - 26
      - A slice held in core reset keeps every unit clock gate open, which would break the idle
        power target if the baseband parked slices by their reset.

@@ -195,7 +195,7 @@ Beats already accepted  Kept and processed. The group in      Discarded, togethe
 ``m_axis_*``            Unaffected                            ``m_axis_tvalid`` low from the edge at
                                                               which the core reset starts. Slot
                                                               numbering restarts at 0
-First accepted beat     At least 6 ``ingress_clk`` edges      46 to 58 ns after ``core_rst_n``
+First accepted beat     At least 6 ``ingress_clk`` edges      55 to 61 ns after ``core_rst_n``
                         after the synchronised reset ends     rises, by the clocks' phase, once
                         with an empty FIFO, later while the   the handshake completes
                         core drains beats ahead of the marker

@@ -88,7 +88,7 @@ Sets                       cut request                         flush request
 Keeps                      write pointer, storage, read        macro contents, FIFO storage and
                            pointer synchronizer                the whole ingress side
 Shortest legal pulse       3 ingress cycles                    16 core cycles
-First accepted beat        at least 6 ingress edges after      46 to 58 ns after ``core_rst_n``
+First accepted beat        at least 6 ingress edges after      55 to 61 ns after ``core_rst_n``
                            ``rst_n_sync`` rises (empty FIFO)   rises, by the clocks' phase
 =========================  ==================================  ==================================
 
@@ -137,6 +137,12 @@ and it serves ``cut_request`` as a level. A cut that was pending when a core res
 that an ingress reset raises during the flush, is therefore served after the flush, against the
 cleared write pointer. A position taken before the flush would wait for a read pointer that the
 flush has moved past, and ``s_axis_tready`` would stay low.
+
+The first beat after a core reset is accepted 55 to 61 ns after ``core_rst_n`` rises. The
+synchronised reset ends at the second ``core_clk`` edge after the rise, the blanking and the drop of
+``flush_request`` take 32 more, so the request falls 38.8 to 40.0 ns after the rise. The ingress
+side sees it after two of its edges (4.1 to 8.1 ns), returns to idle and raises the ready flop at
+the next two, and accepts the beat at the edge after that, 16.3 to 20.3 ns after the request fell.
 
 The core ignores the acknowledge for 31 cycles after its reset ends. A core reset that starts
 just after a previous flush has dropped its request could otherwise see that flush's acknowledge

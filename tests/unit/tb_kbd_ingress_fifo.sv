@@ -5,6 +5,8 @@ module tb_kbd_ingress_fifo;
 
   int INGRESS_PERIOD = 4069;
   int CORE_PERIOD = 1176;
+  localparam int INGRESS_PULSE_MIN = 3;        // shortest legal resets
+  localparam int CORE_PULSE_MIN = 16;
 
   initial begin
     void'($value$plusargs("ingress_period=%d", INGRESS_PERIOD));
@@ -220,15 +222,15 @@ module tb_kbd_ingress_fifo;
   end
 
   // STIMULUS
+  // Each cycle is counted at the longest period that the wander gives, so a pulse never spans
+  // fewer edges than its cycles.
   task automatic ingress_pulse(input int cycles);
     #($urandom_range(1, INGRESS_PERIOD - 1));
     ingress_rst_n = 1'b0;
-    #(cycles * INGRESS_PERIOD);
+    #(cycles * (INGRESS_PERIOD + 6));
     ingress_rst_n = 1'b1;
   endtask
 
-  // Each cycle is counted at the longest period that the wander gives, so a pulse never spans
-  // fewer core edges than its cycles.
   task automatic core_pulse(input int cycles);
     #($urandom_range(1, CORE_PERIOD - 1));
     core_rst_n = 1'b0;
@@ -275,17 +277,17 @@ module tb_kbd_ingress_fifo;
       fail("control or pointer unknown after power-up");
     drain();
 
-    directed("ingress reset, one cycle, mid-traffic");
+    directed("shortest ingress reset, mid-traffic");
     repeat (20) begin
       run_for($urandom_range(20, 200));
-      ingress_pulse(1);
+      ingress_pulse(INGRESS_PULSE_MIN);
     end
     drain();
 
     directed("ingress reset with the FIFO full");
     pop_percent = 0;
     run_for(300);
-    ingress_pulse(3);
+    ingress_pulse(INGRESS_PULSE_MIN);
     run_for(300);
     pop_percent = 70;
     drain();
@@ -293,17 +295,17 @@ module tb_kbd_ingress_fifo;
     directed("ingress reset with the FIFO empty");
     offer_percent = 0;
     run_for(200);
-    ingress_pulse(2);
+    ingress_pulse(INGRESS_PULSE_MIN);
     offer_percent = 100;
     run_for(400);
     offer_percent = 80;
     drain();
 
-    directed("short core reset, mid-traffic, first-cycle access");
+    directed("shortest core reset, mid-traffic, first-cycle access");
     offer_percent = 100;
     repeat (20) begin
       run_for($urandom_range(20, 200));
-      core_pulse(3);
+      core_pulse(CORE_PULSE_MIN);
     end
     offer_percent = 80;
     drain();
@@ -311,7 +313,7 @@ module tb_kbd_ingress_fifo;
     directed("core reset with the FIFO full");
     pop_percent = 0;
     run_for(300);
-    core_pulse(10);
+    core_pulse(CORE_PULSE_MIN + 4);
     run_for(200);
     pop_percent = 70;
     drain();
@@ -319,10 +321,10 @@ module tb_kbd_ingress_fifo;
     directed("core reset just after a flush ends");
     offer_percent = 100;
     repeat (150) begin
-      core_pulse(3);
+      core_pulse(CORE_PULSE_MIN);
       wait (u_dut.core_state == 2'd1);
       #($urandom_range(0, 16 * CORE_PERIOD));
-      core_pulse(3);
+      core_pulse(CORE_PULSE_MIN);
       run_for($urandom_range(60, 200));
     end
     offer_percent = 80;
@@ -331,13 +333,13 @@ module tb_kbd_ingress_fifo;
     directed("core reset while the old acknowledge is in flight");
     offer_percent = 100;
     repeat (60) begin
-      core_pulse(3);
+      core_pulse(CORE_PULSE_MIN);
       wait (u_dut.flush_state == 2'd2);
       wait (u_dut.flush_state == 2'd0);
       #($urandom_range(0, 6 * CORE_PERIOD));
       if (u_dut.core_state != 2'd2)
         core_rst_n = 1'b0;
-      #(3 * (CORE_PERIOD + 4));
+      #(CORE_PULSE_MIN * (CORE_PERIOD + 4));
       core_rst_n = 1'b1;
       run_for($urandom_range(100, 200));
     end
@@ -346,10 +348,10 @@ module tb_kbd_ingress_fifo;
 
     directed("ingress reset just after a flush ends");
     repeat (10) begin
-      core_pulse(3);
+      core_pulse(CORE_PULSE_MIN);
       wait (u_dut.core_state == 2'd1);
       #($urandom_range(0, 8 * CORE_PERIOD));
-      ingress_pulse(1);
+      ingress_pulse(INGRESS_PULSE_MIN);
       run_for(300);
     end
     drain();
@@ -357,10 +359,10 @@ module tb_kbd_ingress_fifo;
     directed("overlapping resets");
     repeat (10) begin
       fork
-        core_pulse($urandom_range(3, 20));
+        core_pulse($urandom_range(CORE_PULSE_MIN, 30));
         begin
           #($urandom_range(0, 30000));
-          ingress_pulse($urandom_range(1, 5));
+          ingress_pulse($urandom_range(INGRESS_PULSE_MIN, 6));
         end
       join
       run_for($urandom_range(100, 400));
@@ -373,8 +375,8 @@ module tb_kbd_ingress_fifo;
       pop_percent = $urandom_range(0, 100);
       run_for($urandom_range(10, 300));
       case ($urandom_range(0, 3))
-        0: ingress_pulse($urandom_range(1, 4));
-        1: core_pulse($urandom_range(3, 6));
+        0: ingress_pulse($urandom_range(INGRESS_PULSE_MIN, 6));
+        1: core_pulse($urandom_range(CORE_PULSE_MIN, 20));
         default: begin
         end
       endcase
