@@ -1,0 +1,14 @@
+Report excerpts
+===============
+
+These files are copies of generated reports, kept so that the figures the README quotes can be
+read without a build. None is edited by hand, except that the sign-off excerpts leave out the
+lock check's line: a clean checkout holds no copy of the locked limits, so there that check is
+not applicable, and ``signoff lock`` in the working checkout passed instead.
+
+* ``frozen_signoff.txt`` and ``eco_signoff.txt``: the check and verdict lines of ``signoff run``
+  on each level, from the runs that the run record "Sign-off of both levels" names.
+* ``frozen_timing.txt``, ``frozen_ir.txt``, ``frozen_power.txt`` and their ``eco_`` twins:
+  written by ``make views`` (``flow/views_summary.tcl``). The timing summary comes from the
+  timer's read-back of each database's netlist, SPEF and plain SDC; the IR and power summaries
+  come from that level's sign-off report.
