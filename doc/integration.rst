@@ -234,6 +234,13 @@ minimum delays, and sources nothing. Each view is read back after it is written:
 the Liberty by the router in a small wrapper top, and the netlist with its SPEF and plain SDC by
 the timer, whose slacks must match the project's SDC.
 
+Each corner's Liberty model is written in a router session of its own, with only that corner's
+libraries and SPEF loaded, so that the fast model carries the fast clock-to-output delays (in the
+ECO views, ``m_axis_tvalid`` rises 250 ps after the clock at FF and 468 ps at SS, at the smallest
+load of each table). The
+model is made from a copy of the functional SDC without ``set_driving_cell``, so that the clock
+port's driving cell is not counted into every arc; the integrating top gives its own drive.
+
 ECO database
 ------------
 
@@ -243,6 +250,12 @@ grid, so the pin, power grid and keep-out figures above hold for it unchanged. I
 cells (the update bans 291 masters). Of the 128,524 frozen standard cells, 55.48% changed, 71,160 by
 resizing and 140 as added cells. None was removed. The logic is unchanged. The run record "Kit
 update by ECO" gives the swaps and the repair.
+
+The ECO database's sign-off (run record "Sign-off of both levels") reads a worst setup slack of
++9.7 ps in ``func`` at SS, in the reduction engine's complex multiplier, and a worst hold slack of
++6.4 ps at FF, on the context store's write data into its SRAM, against +21.5 ps and +5.3 ps on the
+frozen layout. Its static IR drop is that of the frozen layout (2.45% on VDD, 2.19% on VSS), and
+its power at SS under the sustained workload is 66.47 mW, 42.97 mW of it in the macros.
 
 Its views are built the same way, with the SPEF of each corner extracted with the raised rules of
 the kit update. Our own clock report on the ECO, on wires extracted with those rules at SS, reads a

@@ -9,6 +9,7 @@ not applicable, and ``signoff lock`` in the working checkout passed instead.
 * ``frozen_signoff.txt`` and ``eco_signoff.txt``: the check and verdict lines of ``signoff run``
   on each level, from the runs that the run record "Sign-off of both levels" names.
 * ``frozen_timing.txt``, ``frozen_ir.txt``, ``frozen_power.txt`` and their ``eco_`` twins:
-  written by ``make views`` (``flow/views_summary.tcl``). The timing summary comes from the
+  written by ``make views`` (``flow/views_summary.tcl``), run on the same build after that
+  ``make signoff``. The timing summary comes from the
   timer's read-back of each database's netlist, SPEF and plain SDC; the IR and power summaries
   come from that level's sign-off report.
