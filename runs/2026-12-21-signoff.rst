@@ -1,37 +1,47 @@
 Sign-off of both levels
 =======================
 
-``make signoff`` ran on a clean clone of commit ``c9fac89`` with an empty build folder: the
-frozen layout from synthesis to GDS, its own checks, the ECO on it and the ECO's own checks. Its
-two ``signoff run`` lines asked for ``--record --release`` together, which the command refuses:
+``make signoff`` ran as one command on a clean clone of commit ``2e9dc35``, with an empty build
+folder and an empty home: the frozen layout from synthesis to GDS, its own checks and ``signoff
+run signoff/kbd_slice.toml -j 4 --record``, then the ECO on that database, the ECO's own checks
+and ``signoff run signoff/kbd_slice_eco.toml -j 4 --record``. It exited 0 after 14,488 s (241
+minutes): synthesis to GDS took 3 minutes, the frozen level's own checks 22 and its sign-off 93,
+the ECO 2 minutes, its own checks 27 and the ECO level's sign-off 93 (from the output files'
+times). Nothing else ran beside it. Both levels
+give SIGNOFF PASS with ``signoff/pending`` empty, and the recorded figures are in
+``runs/signoff.csv``. The layout scripts are those of ``c9fac89``; the commits after it changed
+only the Makefile's sign-off and release targets, tests of the reset chapter and documents.
+
+An earlier ``make signoff``, on a clean clone of ``c9fac89``, asked for ``--record --release``
+together in its two ``signoff run`` lines, which the command refuses:
 
 .. code-block:: text
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-A release compares its figures with the recorded ones, so it must follow a recording run. Every
-other step of the target ran and passed. The two recording runs were then made by hand in the same
-clone on the same build, one after the other, with the command that the target now holds
-(``signoff run signoff/NAME.toml -j 4 --record``, commit ``72ef569``). The routed DEFs of the
-frozen and ECO layouts in that clone are byte for byte those of the working build.
+The target has recorded only since ``72ef569``, and ``make release`` makes the release runs
+afterwards. The frozen layout of this run is the one of that earlier clone: its figures, cell
+counts and own checks are the same to the last digit.
+
+The lock check is not applicable in a clone that holds no copy of the locked limits (``N/A lock
+there is no ../shared/lock``); ``signoff lock`` in the working checkout passed. The sign-off
+excerpts in ``doc/reports/`` leave that line out.
 
 Frozen layout
 -------------
 
 .. code-block:: text
 
-    PASS  slack        36 of 36 items passed, 1361 s
-    PASS  drc          3 of 3 items passed, 5308 s
-    PASS  mutants      2 of 2 items passed, 5556 s
-    PASS  rtl          7 of 7 items passed, 7051 s
+    PASS  slack        36 of 36 items passed, 897 s
+    PASS  drc          3 of 3 items passed, 3666 s
+    PASS  mutants      2 of 2 items passed, 4068 s
+    PASS  rtl          7 of 7 items passed, 5550 s
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     figures: ... synth_cells=1.1698e+05 die_area_um2=57154 cell_area_um2=20836 power_mw=65.024
       setup_slack_ns=0.021535 hold_slack_ns=0.005331 ...
     SIGNOFF PASS kbd_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The lock check is not applicable in a clone that holds no copy of the locked limits; ``signoff
-lock`` in the working checkout passed. The run took 118 minutes, of which the rtl check took the
-last 25, while the ECO's idle-power runs and a CI run went on beside it. All lines are in
+The run took 93 minutes; the rtl check was the last to end. All check lines are in
 ``doc/reports/frozen_signoff.txt``.
 
 The project's own checks in the same ``make signoff``:
@@ -45,12 +55,29 @@ The project's own checks in the same ``make signoff``:
     utilization: PASS 53.0% at the floorplan (target 53%, within 1 point), 55.0% in the layout
     slvt-share: PASS 6.4% SLVT (8,229 of 128,524 standard cells, limit 32%)
 
-The equivalence proof of the routed netlist against synthesis passed in 7 s.
+The equivalence proof of the routed netlist against synthesis passed in 5 s.
 
 ECO layout
 ----------
 
-The ECO level's recording run was still going when this record was first written.
+.. code-block:: text
+
+    PASS  frozen       4 of 4 items passed, 283 s
+    PASS  slack        36 of 36 items passed, 1134 s
+    PASS  ir           2 of 2 items passed, 1848 s
+    PASS  drc          3 of 3 items passed, 3645 s
+    PASS  rtl          7 of 7 items passed, 5598 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=1.1698e+05 die_area_um2=57154 cell_area_um2=22114 power_mw=66.466
+      setup_slack_ns=0.009667 hold_slack_ns=0.006404 ...
+    SIGNOFF PASS kbd_slice_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The worst setup path is in the complex multiplier of the reduction engine at SS
+(``u_reduce.u_cmul.s0_b_im[18]`` to ``s1_part[2][2][31]``, +9.7 ps), and the worst hold path is
+the context store's write data into its SRAM at FF (``hold_data[0][23]`` to ``wd_in[23]``, +6.4
+ps). Static IR drop is 2.45% on VDD and 2.19% on VSS, at the staging SRAM, and power at SS on the
+workload is 66.47 mW, 42.97 mW of it in the macros (estimates: the SRAMs have typical views
+only). The run took 93 minutes. All check lines are in ``doc/reports/eco_signoff.txt``.
 
 The ECO's own checks in the same ``make signoff``:
 
@@ -66,27 +93,30 @@ The ECO's own checks in the same ``make signoff``:
     utilization: PASS 53.0% at the floorplan (target 53%, within 1 point), 57.4% in the layout
     slvt-share: PASS 6.7% SLVT (8,563 of 128,664 standard cells, limit 32%)
 
-The equivalence proof of the ECO netlist against synthesis passed in 7 s.
+The equivalence proof of the ECO netlist against synthesis passed in 6 s.
 
 Before and after
 ----------------
 
 ==========================================  ====================  ====================  ====================
 Figure                                      First layout          Frozen layout         ECO layout
-                                            (``d2013a5``)         (``c9fac89``)         (``c9fac89``)
+                                            (``d2013a5``)         (``2e9dc35``)         (``2e9dc35``)
 ==========================================  ====================  ====================  ====================
-Verdict                                     OPEN (crossings)      PASS                  not yet run
-Worst setup slack                           +21.1 ps              +21.5 ps              not yet run
-Worst hold slack                            +17.3 ps              +5.3 ps               not yet run
+Verdict                                     OPEN (crossings)      PASS                  PASS
+Worst setup slack                           +21.1 ps              +21.5 ps              +9.7 ps
+Worst hold slack                            +17.3 ps              +5.3 ps               +6.4 ps
 Standard cells, routed                      146,185               128,524               128,664
 Hold buffers                                19,777                2,393                 2,393, plus 140 repair buffers
 Core skew, own report                       66.5 ps (pin loads)   53.2 ps               52.6 ps
-Static IR drop, VDD / VSS                   2.45% / 2.19%         2.45% / 2.19%         not yet run
-Power at SS, workload                       66.58 mW              65.02 mW              not yet run
+Static IR drop, VDD / VSS                   2.45% / 2.19%         2.45% / 2.19%         2.45% / 2.19%
+Power at SS, workload                       66.58 mW              65.02 mW              66.47 mW
 Idle standard-cell power ratio              8.1%                  6.6%                  7.5%
 SLVT share                                  8.2%                  6.4%                  6.7%
 Banned instances                            84,136                70,818                0
 ==========================================  ====================  ====================  ====================
 
-Not checked here: the release runs (``make release``), which need a recording run first on the
-same build, and were not run.
+Not checked here
+----------------
+
+The release runs (``make release``), which compare their figures with this record on the same
+build, were not made in this record.

@@ -82,6 +82,27 @@ TT and FF, on extracted wires. The DRC count is the router's.
      - 19,691 (at the floorplan)
      - ``2026-12-21-first-route.rst``
 
+   * - Scan by clock gate, hold repair without padding, real extraction in the reports
+     - ``c9fac89`` (layout scripts), sign-off at ``2e9dc35``
+     - GDS, whole sign-off
+     - 116,983 / 123,249 (128,524 routed)
+     - +21.5 / 0
+     - +5.3 (FF)
+     - 1 gcell edge over by 1 track, with free tracks
+     - 0
+     - 19,715 (at the floorplan)
+     - ``2026-12-21-hold-repair.rst``, ``2026-12-21-signoff.rst``
+   * - Kit update ECO on that layout
+     - ``c9fac89`` (ECO scripts), sign-off at ``2e9dc35``
+     - ECO GDS, whole sign-off
+     - 128,524 frozen (128,664 routed)
+     - +9.7 / 0
+     - +6.4 (FF)
+     - not run (incremental route)
+     - 0
+     - no synthesis
+     - ``2026-12-21-eco.rst``, ``2026-12-21-signoff.rst``
+
 The whole sign-off's figures are in ``signoff.csv``, which ``signoff run --record`` writes.
 Synthesis-only trials are in ``2026-12-21-unit-synthesis.rst`` and ``2026-12-21-k-choice.rst``, and
 the mutation runs in ``2026-12-21-mutants.rst``.
