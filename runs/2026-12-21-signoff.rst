@@ -115,8 +115,27 @@ SLVT share                                  8.2%                  6.4%          
 Banned instances                            84,136                70,818                0
 ==========================================  ====================  ====================  ====================
 
+Release run of the frozen level
+-------------------------------
+
+After ``make signoff``, the frozen level's release run was made in the working checkout at
+``00d30b7`` (which adds the ECO level's figures to ``runs/signoff.csv`` and nothing else), with
+its build folder linked to the build of that clean ``make signoff``:
+``signoff run signoff/kbd_slice.toml -j 4 --release --out build/signoff/release/kbd_slice``. A CI
+run and ``make views`` went on beside it in its first 23 minutes. It exited 0 after 5,506 s:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rtl          7 of 7 items passed, 5484 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kbd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the recorded ones to the last digit.
+
 Not checked here
 ----------------
 
-The release runs (``make release``), which compare their figures with this record on the same
-build, were not made in this record.
+The ECO level's release run (the second line of ``make release``) was not made, so release 1.0
+is not declared.
