@@ -23,9 +23,9 @@ The target has recorded only since ``72ef569``, and ``make release`` makes the r
 afterwards. The frozen layout of this run is the one of that earlier clone: its figures, cell
 counts and own checks are the same to the last digit.
 
-The lock check is not applicable in a clone that holds no copy of the locked limits (``N/A lock
-there is no ../shared/lock``); ``signoff lock`` in the working checkout passed. The sign-off
-excerpts in ``doc/reports/`` leave that line out.
+The lock check is not applicable in a clone that holds no copy of the locked limits; ``signoff
+lock`` in the working checkout passed. The sign-off excerpts in ``doc/reports/`` leave that line
+out.
 
 Frozen layout
 -------------
