@@ -115,12 +115,16 @@ SLVT share                                  8.2%                  6.4%          
 Banned instances                            84,136                70,818                0
 ==========================================  ====================  ====================  ====================
 
-Release run of the frozen level
--------------------------------
+Release runs
+------------
 
-After ``make signoff``, the frozen level's release run was made in the working checkout at
-``00d30b7`` (which adds the ECO level's figures to ``runs/signoff.csv`` and nothing else), with
-its build folder linked to the build of that clean ``make signoff``:
+After ``make signoff``, the release runs of both levels were made in the working checkout with
+its build folder linked to the build of that clean ``make signoff``, one at a time, each with its
+own output folder. Neither rebuilt anything: both judge the frozen and ECO databases that the
+clean ``make signoff`` of ``2e9dc35`` wrote. The commits between ``2e9dc35`` and the release
+runs change only documents and ``runs/signoff.csv`` (the ECO level's recorded figures).
+
+The frozen level, at ``00d30b7``:
 ``signoff run signoff/kbd_slice.toml -j 4 --release --out build/signoff/release/kbd_slice``. A CI
 run and ``make views`` went on beside it in its first 23 minutes. It exited 0 after 5,506 s:
 
@@ -132,10 +136,30 @@ run and ``make views`` went on beside it in its first 23 minutes. It exited 0 af
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS kbd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its figures equal the recorded ones to the last digit.
+The ECO level, at ``c892c26``:
+``signoff run signoff/kbd_slice_eco.toml -j 4 --release --out build/signoff/release/kbd_slice_eco``.
+A CI run (``.ci/run`` with an empty home on a clean clone of ``c892c26``, which passed) went on
+beside it in its first 24 minutes. It exited 0 after 6,093 s:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 387 s
+    PASS  mutants      2 of 2 items passed, 4880 s
+    PASS  rtl          7 of 7 items passed, 6092 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kbd_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures of both runs equal the recorded ones to the last digit (setup +21.5 and +9.7 ps, hold
++5.3 and +6.4 ps, 65.02 and 66.47 mW). The check, figure and verdict lines of both runs are in
+``doc/reports/release_signoff.txt``. With both release runs passing, release 1.0 is the pair of
+layouts that the clean ``make signoff`` of ``2e9dc35`` built.
 
 Not checked here
 ----------------
 
-The ECO level's release run (the second line of ``make release``) was not made, so release 1.0
-is not declared.
+``make release`` was not run as one command: its two runs were made one by one, as above, each
+with an output folder of its own. Neither
+release run started from an empty build folder of its own; each judged the build of the clean
+``make signoff``.

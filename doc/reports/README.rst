@@ -8,6 +8,10 @@ not applicable, and ``signoff lock`` in the working checkout passed instead.
 
 * ``frozen_signoff.txt`` and ``eco_signoff.txt``: the check and verdict lines of ``signoff run``
   on each level, from the runs that the run record "Sign-off of both levels" names.
+* ``release_signoff.txt``: the check, figure and verdict lines of the release runs of both
+  levels (``signoff run --release``), which compare the locked limits and the recorded figures;
+  each run is headed by a line of its own that names the command and commit, and their lock lines
+  are kept, since those runs were made in the working checkout.
 * ``frozen_timing.txt``, ``frozen_ir.txt``, ``frozen_power.txt`` and their ``eco_`` twins:
   written by ``make views`` (``flow/views_summary.tcl``), run on the same build after that
   ``make signoff``. The timing summary comes from the
