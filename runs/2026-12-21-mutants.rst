@@ -50,6 +50,10 @@ Later runs
      - 28 of 30 (93.3%)
      - passed (17 of 20)
      - core reset asserted through its synchroniser, testbench to the new reset rule
+   * - after release 1.0, with the bench change below
+     - 28 of 30 (93.3%)
+     - passed (18 of 20)
+     - a weak-root group in ``+test=limits`` for layer 3's seventh path bank
 
 Up to ``069973c`` the same five mutants survived over all modules:
 
@@ -101,9 +105,9 @@ pass, also from a start of all ones. The score is unchanged:
    survivor 27 (all): rtl/kbd_clock_gate.sv:12: u_clock_ctrl.u_ctx_gate.scan_en stuck at 1
      at pin SE of u_clock_ctrl.u_ctx_gate.u_cell
 
-The control survivors are 98 (``kbd_reduce_format.sv`` line 136), 99 (``kbd_layer.sv`` line 563)
-and 101 (``kbd_reduce_recip.sv`` line 87). We have not analysed them, and none was set aside this
-time.
+The control survivors were 98 (``kbd_reduce_format.sv`` line 136), 99 (``kbd_layer.sv`` line
+563) and 101 (``kbd_reduce_recip.sv`` line 87). None was set aside. Their analysis follows the
+CORDIC and clock-gate sections below.
 
 CORDIC saturation bound
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,3 +168,78 @@ The clock controller's unit testbench does catch the fault (``ERROR 589: unit 2:
 clock_on was 0``), but it is not among the runs that the mutant score counts. Sign-off's power
 analysis of the idle window should show the six context macros clocked. We did not run it with
 the fault in. The mutant stays a survivor, and 28 of 30 is above the bar of 26.
+
+Control survivors after release 1.0
+-----------------------------------
+
+The three control survivors were analysed after the release runs. One gained a test. The other
+two change no port, as argued below, and stay survivors, since neither argument is a proof that
+sign-off's prover settled.
+
+Layer 3's seventh path bank (99)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the drawn netlist the mutant forces only the write enable of ``shadow_path[6]`` in layer 3 (the
+path part; point and sign keep their enable). That register then takes every parent's path, and
+its last write in a vector is the eighth parent's. Layer 3 reads the bank one cycle after the
+eighth slot, so any survivor of the seventh parent carries the eighth parent's u4 down to layers
+2 and 1. The seventh parent is the root's (a=2, b=1) child, which rarely wins, and in the twelve
+runs its wrong path never changed a beat.
+
+It does change beats when R(4,4) is far below R(3,3): the root's children then get nearly equal
+distances. ``search_vector`` in the search model takes an optional stale layer and parent, for
+which that parent's children carry the last parent's path. ``+test=limits`` now draws sheared
+channels with R(4,4) under an eighth of R(3,3) until one gives vectors whose beats differ between
+the plain and the stale search, and sends up to four of them as one group. Results, each from
+``signoff run signoff/kbd_slice.toml --only design,bench`` with its own output folder:
+
+=====================================================  ============================================
+Bench and RTL                                          Result
+=====================================================  ============================================
+New bench, unchanged RTL                               bench 16 of 16 passed, 4 vectors found
+New bench, the mutant written into a copy of the RTL   ``+test=limits`` fails (beat 18: expected no
+                                                       candidate, tuser 207; seen tuser 007)
+=====================================================  ============================================
+
+``make tests`` passes with the model change. The function checks as CI runs them
+(``--only lock,design,bench,coverage,mutants``) then give 28 of 30 over all modules and 18 of 20
+in control logic, with lines and branches still at 100%. The new group covers the seventh bank of
+layer 3 only; the other banks and layers have no such group.
+
+Format handshake (98)
+~~~~~~~~~~~~~~~~~~~~~
+
+The mutant reduces ``accept`` to ``ctx_wr_ready``, so it differs only where ``valid && clock_on``
+is 0:
+
+* ``valid`` at 1 with ``clock_on`` at 0 does not occur. The reduction unit's clock enable is a
+  register on the free clock loaded with ``busy``, which includes the format unit's ``valid``, and
+  the sequencer's FORMAT state, which sets ``valid``, counts as busy too.
+* With ``valid`` at 0, the extra accepts move ``beat`` and ``ctx_wr_data`` between reset and the
+  first start, and raise ``done`` while ``beat`` stands at the last macro. The context store reads
+  slot, macro and data only under ``ctx_wr_valid``, which the mutant leaves as it was, and
+  ``start`` reloads all three ahead of any accept. The sequencer reads ``done`` only in its WRITE
+  state, which it enters on the edge that sets ``valid`` and leaves on the edge that clears it.
+
+With the mutant written into a copy of the RTL, all twelve runs pass. Two assertions on
+``core_clk`` in a scratch copy of the top (``valid`` implies the unit's clock enable, and WRITE
+exactly when ``valid``) held in all twelve runs, and an inverted copy of the second failed every
+run, so they were evaluated. This is a simulation argument, not a proof.
+
+Reciprocal normalisation (101)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the drawn netlist the mutant forces the shared load enable of ``leading``, ``mantissa`` and
+``not_positive`` to ``active``, so they load on every active step instead of step 0 alone. They
+load from ``x`` alone, and ``x`` changes only on ``start``, which also sets the step to 0. Whenever
+the unit is active past step 0, the registers therefore already hold the values that ``x`` gives,
+and each extra load writes the value held. The two designs step together from reset for any
+input, so no output of the unit changes. Only the enable toggles more.
+
+With the mutant written into a copy of the RTL, all twelve runs pass. The invariant (past step 0
+while active, the three registers equal their functions of ``x``) was proved by k-induction at
+depth 4, with free inputs and reset in the first cycle, by an open property checker on a copy of
+the module outside the repository; the same check with the step guard dropped failed, as it
+should. The equivalence of the two designs then rests on the argument above, not on a miter
+proof.
+
