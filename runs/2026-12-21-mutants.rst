@@ -203,7 +203,9 @@ New bench, the mutant written into a copy of the RTL   ``+test=limits`` fails (b
 
 ``make tests`` passes with the model change. The function checks as CI runs them
 (``--only lock,design,bench,coverage,mutants``) then give 28 of 30 over all modules and 18 of 20
-in control logic, with lines and branches still at 100%. The new group covers the seventh bank of
+in control logic, with lines and branches still at 100%. Sign-off's gate-level simulation with the
+new bench (``--only gatesim``, on the build of release 1.0) passed 24 of 24 on the frozen
+layout's synthesis and routed netlists and 24 of 24 on the ECO layout's. The new group covers the seventh bank of
 layer 3 only; the other banks and layers have no such group.
 
 Format handshake (98)
