@@ -13,7 +13,7 @@ synthesis_summary = grep -h 'Note: \[FLOW-040\]' $(1)/synth.log | sed 's/.*FLOW-
 PNR_EXE := $(shell command -v laypnr)
 PNR_RUN = $(PNR_EXE) -exit -no_splash
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) OPENROAD_EXE=$(PNR_EXE) \
+    DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) OPENROAD_EXE=$(PNR_EXE) \
     FLOW_BUILD=$(abspath $(FLOW_BUILD)) KIT_BUILD=$(abspath $(KIT_BUILD))
 
 # The router reports an SDC name that matches nothing as a warning only, so the log is searched for it.
