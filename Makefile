@@ -1,9 +1,25 @@
 TOP := kbd_slice
 BUILD := build
 KIT_BUILD := $(BUILD)/kit
-FLOW_BUILD := $(BUILD)/flow
-STAMPS := $(FLOW_BUILD)/stamps
 THREADS := 4
+
+# LEVELS
+# The frozen layout of release 1.0 builds in build/flow. LEVEL=compact builds the compact
+# derivative in build/compact, from synthesis on the updated kit, with stage settings of its own.
+LEVEL ?= frozen
+LEVEL_SUFFIX := $(if $(filter compact,$(LEVEL)),_compact)
+ifeq ($(LEVEL),frozen)
+FLOW_BUILD := $(BUILD)/flow
+FLOW_CONFIG := flow/config.mk
+ROUTE_CONFIG := flow/route.mk
+else ifeq ($(LEVEL),compact)
+FLOW_BUILD := $(BUILD)/compact
+FLOW_CONFIG := flow/compact/config.mk
+ROUTE_CONFIG := flow/compact/route.mk
+else
+$(error LEVEL is frozen or compact, not $(LEVEL))
+endif
+STAMPS := $(FLOW_BUILD)/stamps
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -15,7 +31,7 @@ include tools/tools.mk
 RTL_PACKAGES := rtl/kbd_pkg.sv $(filter-out rtl/kbd_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/kbd_slice_func.sdc
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(TOP)$(LEVEL_SUFFIX).toml
 
 VT_SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 SRAM_LIBS := $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(LIB_DIR)/$(m).lib)
@@ -24,6 +40,7 @@ SYNTH_LIBS := $(VT_SLOW_LIBS) $(SRAM_LIBS)
 # RESULTS
 BANNED := $(KIT_BUILD)/banned.txt
 DONT_USE_FAMILIES := $(KIT_BUILD)/dont_use_families.txt
+COMPACT_DONT_USE := $(KIT_BUILD)/compact_dont_use.txt
 NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 FLOW_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/$(TOP)/base
 FLOW_LOGS := $(FLOW_BUILD)/orfs/logs/asap7/$(TOP)/base
@@ -33,6 +50,25 @@ PICTURE := doc/$(TOP)_place.png
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/export.tcl flow/floorplan.tcl flow/layer_rc.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/floorplan_checks.tcl
 PLACE_SCRIPTS := flow/config.mk flow/export.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl
+CTS_SCRIPTS := flow/config.mk flow/route.mk tools/route.mk flow/cts_setup.tcl flow/cts_repair.tcl $(FUNC_SDC)
+ROUTE_SCRIPTS := flow/config.mk flow/route.mk tools/route.mk flow/export.tcl tools/route_repair.tcl flow/clock_balance.tcl $(FUNC_SDC)
+SYNTH_DONT_USE := $(DONT_USE_FAMILIES)
+FLOORPLAN_SETTINGS :=
+
+# The derivative's files join every stage's inputs, and the raised layer RC and extraction rules
+# of the kit update with them. The banned cells are dont-use from synthesis on.
+ifeq ($(LEVEL),compact)
+RAISED_RC := $(KIT_BUILD)/eco/layer_rc.tcl $(KIT_BUILD)/eco/rcx_raised.rules
+COMPACT_SCRIPTS := flow/config.mk flow/compact/config.mk $(RAISED_RC) $(COMPACT_DONT_USE)
+MACRO_ARRANGEMENT ?= data_flow
+FLOORPLAN_SCRIPTS := $(COMPACT_SCRIPTS) flow/export.tcl flow/compact/floorplan.tcl flow/scan_swap.tcl flow/compact/macros.tcl flow/pdn.tcl flow/floorplan_checks.tcl
+PLACE_SCRIPTS := $(COMPACT_SCRIPTS) flow/export.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl
+CTS_SCRIPTS := $(COMPACT_SCRIPTS) flow/compact/route.mk tools/compact_route.mk flow/cts_setup.tcl flow/cts_repair.tcl $(FUNC_SDC)
+ROUTE_SCRIPTS := $(COMPACT_SCRIPTS) flow/compact/route.mk tools/compact_route.mk flow/export.tcl tools/compact_route_repair.tcl flow/clock_balance.tcl $(FUNC_SDC)
+SYNTH_DONT_USE := $(COMPACT_DONT_USE)
+FLOORPLAN_SETTINGS := arrangement $(MACRO_ARRANGEMENT)
+export MACRO_ARRANGEMENT
+endif
 
 .DELETE_ON_ERROR:
 .PHONY: signoff release all kit synth floorplan place cts grt route final clock-report clock-report-final clock-report-eco clock-report-bad cts-report route-report place-report flow-cases picture layout-picture unit-picture early check-floorplan check-floorplan-bad equivalence \
@@ -52,11 +88,11 @@ $(STAMPS)/$(1).sum: FORCE
 endef
 
 $(eval $(call stamp_rule,kit,scripts/banned_cells.tcl $(VT_SLOW_LIBS)))
-$(eval $(call stamp_rule,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(DONT_USE_FAMILIES) $(SYNTH_LIBS),$(RTL_FILES)))
-$(eval $(call stamp_rule,floorplan,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(DONT_USE_FAMILIES)))
+$(eval $(call stamp_rule,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SYNTH_DONT_USE) $(SYNTH_LIBS),$(RTL_FILES)))
+$(eval $(call stamp_rule,floorplan,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(DONT_USE_FAMILIES),$(FLOORPLAN_SETTINGS)))
 $(eval $(call stamp_rule,place,$(FLOORPLAN_DONE) $(FLOW_RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS)))
 
-$(STAMPS)/synth.sum: $(DONT_USE_FAMILIES)
+$(STAMPS)/synth.sum: $(SYNTH_DONT_USE)
 $(STAMPS)/floorplan.sum: $(NETLIST)
 $(STAMPS)/place.sum: $(FLOORPLAN_DONE)
 
@@ -65,12 +101,17 @@ kit: $(BANNED)
 $(BANNED) $(DONT_USE_FAMILIES) &: $(STAMPS)/kit.sum
 	tclsh scripts/banned_cells.tcl $(LIB_DIR) $(KIT_BUILD)
 
+# The derivative's synthesis and repair take every banned cell as dont-use, and the families that
+# the update empties with them.
+$(COMPACT_DONT_USE): $(BANNED) $(DONT_USE_FAMILIES)
+	cat $(BANNED) $(DONT_USE_FAMILIES) > $@
+
 # SYNTHESIS
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.sum
 	mkdir -p $(@D)/reports
 	printf '%s\n' $(abspath $(RTL_FILES)) > $(@D)/sources.f
-	$(call synthesize,$(TOP),$@,$(@D)/reports,$(FUNC_SDC),$(DONT_USE_FAMILIES),$(@D)/sources.f,$(SYNTH_LIBS))
+	$(call synthesize,$(TOP),$@,$(@D)/reports,$(FUNC_SDC),$(SYNTH_DONT_USE),$(@D)/sources.f,$(SYNTH_LIBS))
 	$(call synthesis_summary,$(@D)/reports)
 
 # FLOORPLAN
@@ -103,15 +144,13 @@ $(PLACE_DONE): $(STAMPS)/place.sum
 # that layout or its own scripts change. A stage clears only its own results: a rerun that
 # exports the same layout leaves the later stages' results standing.
 ROUTE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/route.mk) OPENROAD_EXE=$(PNR_EXE) \
+    DESIGN_CONFIG=$(abspath $(ROUTE_CONFIG)) OPENROAD_EXE=$(PNR_EXE) \
     FLOW_BUILD=$(abspath $(FLOW_BUILD)) KIT_BUILD=$(abspath $(KIT_BUILD))
 CTS_DONE := $(FLOW_BUILD)/cts/$(TOP)_cts.def
 GRT_DONE := $(FLOW_BUILD)/grt/$(TOP)_grt.def
 ROUTE_DONE := $(FLOW_BUILD)/route/$(TOP)_route.def
 FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_DONE := $(FINAL_DIR)/$(TOP).def
-CTS_SCRIPTS := flow/config.mk flow/route.mk tools/route.mk flow/cts_setup.tcl flow/cts_repair.tcl $(FUNC_SDC)
-ROUTE_SCRIPTS := flow/config.mk flow/route.mk tools/route.mk flow/export.tcl tools/route_repair.tcl flow/clock_balance.tcl $(FUNC_SDC)
 
 $(eval $(call stamp_rule,cts,$(PLACE_DONE) $(CTS_SCRIPTS)))
 $(eval $(call stamp_rule,grt,$(CTS_DONE) $(ROUTE_SCRIPTS)))
@@ -223,7 +262,7 @@ $(PICTURE): $(PLACE_DONE) flow/picture.tcl
 	    openroad -exit -no_splash flow/picture.tcl 2>&1 | tail -3
 	test -s $@
 
-LAYOUT_PICTURE := doc/$(TOP)_layout.png
+LAYOUT_PICTURE := doc/$(TOP)$(LEVEL_SUFFIX)_layout.png
 layout-picture: $(LAYOUT_PICTURE)
 $(LAYOUT_PICTURE): $(FINAL_DONE) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DONE) PICTURE=$@ SHOW_ROUTING=1 FLOW_HOME=$(FLOW_HOME) \
@@ -231,7 +270,7 @@ $(LAYOUT_PICTURE): $(FINAL_DONE) flow/picture.tcl
 	test -s $@
 
 # The README's picture: the routed layout's cells coloured by unit, with the macros named.
-UNIT_PICTURE := doc/$(TOP)_units.png
+UNIT_PICTURE := doc/$(TOP)$(LEVEL_SUFFIX)_units.png
 unit-picture: $(UNIT_PICTURE)
 $(UNIT_PICTURE): $(FINAL_DONE) flow/unit_picture.py
 	DEF=$(FINAL_DONE) PICTURE=$@ FLOW_HOME=$(FLOW_HOME) python3 flow/unit_picture.py
@@ -396,6 +435,65 @@ release:
 	exit $$status
 
 include flow/views.mk
+
+# COMPACT DERIVATIVE
+# The macro arrangements are compared at placement and at global routing: the worst reads of
+# the context word, overall slack and where each unit's cells sit. STUDY_STAGE is 3_place or 5_1_grt.
+STUDY_STAGE ?= 3_place
+.PHONY: study-report
+study-report:
+	$(ROUTE_MAKE) run RUN_SCRIPT=$(abspath flow/compact/study_report.tcl) RUN_LOG_NAME_STEM=study_$(STUDY_STAGE) \
+	    STUDY_STAGE=$(STUDY_STAGE) STUDY_REPORT=$(abspath $(FLOW_BUILD)/study/$(STUDY_STAGE).txt) \
+	    > $(FLOW_BUILD)/study_$(STUDY_STAGE).log 2>&1 || { tail -20 $(FLOW_BUILD)/study_$(STUDY_STAGE).log; exit 1; }
+	grep -E 'GRT-0018|Total  ' $(FLOW_BUILD)/study_$(STUDY_STAGE).log | tail -2
+	cat $(FLOW_BUILD)/study/$(STUDY_STAGE).txt
+
+# The floorplan must stop on an outline of 626 rows, whose die exceeds 48,000 um2. Run with
+# LEVEL=compact, whose settings hold the rows and the limit.
+OUTLINE_BAD := $(FLOW_BUILD)/cases/outline
+.PHONY: outline-bad routed-checks router-drc router-drc-bad banned-count-final signoff-compact
+outline-bad:
+	rm -rf $(OUTLINE_BAD)
+	mkdir -p $(OUTLINE_BAD)
+	! $(FLOW_MAKE) FLOW_BUILD=$(abspath $(OUTLINE_BAD)) CORE_ROWS=626 run \
+	    RUN_SCRIPT=$(abspath flow/compact/outline.tcl) > $(OUTLINE_BAD)/run.log 2>&1
+	grep 'FLW-0150' $(OUTLINE_BAD)/run.log
+
+# The project's own checks on the routed layout of the level that make is given.
+COMPACT_UTILIZATION := 65.4
+routed-checks:
+	$(MAKE) --no-print-directory checks LAYOUT_NETLIST=$(FINAL_DIR)/$(TOP).v LAYOUT_DEF=$(FINAL_DONE) \
+	    VT_LAYOUT=$(FINAL_DONE) RESET_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_BUILD=$(BUILD)/checks/$(LEVEL) \
+	    $(if $(filter compact,$(LEVEL)),UTILIZATION_TARGET=$(COMPACT_UTILIZATION))
+
+# The router's rule check on the finished database. The frozen layout, whose staging macros abut,
+# is the bad case: it must fail with its one marker between their supply pins.
+ROUTER_DRC = $(BUILD)/checks/$(LEVEL)/router-drc
+router-drc:
+	@$(call check_input,router-drc,$(FLOW_RESULTS)/6_final.odb); mkdir -p $(ROUTER_DRC); status=0; \
+	    DATABASE=$(FLOW_RESULTS)/6_final.odb REPORT=$(ROUTER_DRC)/markers.rpt THREADS=$(THREADS) \
+	    $(PNR_RUN) flow/router_drc.tcl > $(ROUTER_DRC)/run.log 2>&1 || status=$$?; \
+	    $(call check_verdict,router-drc,$(ROUTER_DRC)/run.log,$$status)
+
+router-drc-bad:
+	! $(MAKE) --no-print-directory LEVEL=frozen router-drc > $(BUILD)/checks/router-drc-bad.log 2>&1
+	grep '^router-drc: Metal Spacing on M4' $(BUILD)/checks/router-drc-bad.log
+	grep '^router-drc: FAIL 1 markers' $(BUILD)/checks/router-drc-bad.log
+
+banned-count-final:
+	$(MAKE) --no-print-directory banned-count ECO_LAYOUT_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_BUILD=$(BUILD)/checks/$(LEVEL)
+
+# The derivative from a clean checkout to GDS, its own checks and the sign-off command with its
+# figures recorded. Every step runs, and any failure fails the target.
+signoff-compact:
+	$(MAKE) --no-print-directory LEVEL=compact final
+	status=0; \
+	for step in outline-bad unit-picture layout-picture clock-report-final equivalence-final \
+	    router-drc banned-count-final routed-checks; do \
+	    $(MAKE) --no-print-directory LEVEL=compact $$step || status=1; done; \
+	$(MAKE) --no-print-directory LEVEL=compact idle-power POWER_RUNS=$(BUILD)/signoff/power_compact || status=1; \
+	signoff run signoff/$(TOP)_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_BUILD) $(KIT_BUILD) $(ECO_BUILD) $(VIEWS_BUILD)

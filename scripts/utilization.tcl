@@ -1,4 +1,8 @@
+# The start is release 1.0's 53%, or the figure that a derivative's fixed outline implies.
 set target 53.0
+if {[info exists ::env(UTILIZATION_TARGET)]} {
+    set target $::env(UTILIZATION_TARGET)
+}
 set tolerance 1.0
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
 
