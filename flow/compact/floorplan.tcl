@@ -1,4 +1,8 @@
 source $::env(PROJECT_ROOT)/flow/scan_swap.tcl
+
+# The flow's floorplan step sets no dont-use list, and its repair then sized 1,303 inverters down
+# to the banned INVxp33.
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_ROOT)/flow/compact/outline.tcl
 unset -nocomplain ::env(CORE_UTILIZATION)
 
