@@ -241,6 +241,15 @@ load of each table). The
 model is made from a copy of the functional SDC without ``set_driving_cell``, so that the clock
 port's driving cell is not counted into every arc; the integrating top gives its own drive.
 
+The timing summaries of the views list two unconstrained endpoints in ``func`` at every corner,
+and none in ``shift``. They are the D pins of the two reset synchronisers' first stages
+(``u_core_reset_sync.first_stage`` and ``u_ingress_reset_sync.first_stage``). Each reset port
+carries only its maximum delay of one core period and a hold false path, with no input delay,
+so the arrival at that pin has no clock and the timer's check counts the pin as unconstrained.
+The maximum delay still times the path: on the frozen layout it has +1,077 ps of slack at SS for
+the core reset and +893 ps for the ingress reset. We leave the SDC as it is, since the pin samples
+an asynchronous level by design, and a clocked input delay would add no bound.
+
 ECO database
 ------------
 
