@@ -426,13 +426,25 @@ signoff: $(FINAL_DONE)
 	exit $$status
 
 # RELEASE
-# Release runs of both levels, which allow nothing open and compare their figures with the ones
-# that make signoff recorded, so they run after it on the same build.
+# Release runs of every level, which allow nothing open and compare their figures with the ones
+# that make signoff and make signoff-compact recorded, so they run after those on the same build.
+# RELEASE_PARALLEL runs go side by side, each with SIGNOFF_JOBS threads.
+RELEASE_LEVELS := $(TOP) $(TOP)_eco $(TOP)_compact
+RELEASE_PARALLEL := 1
+RELEASE_LOGS := $(BUILD)/signoff/release
+.PHONY: $(addprefix release-,$(RELEASE_LEVELS))
 release:
-	status=0; \
-	for config in $(SIGNOFF_CONFIG) signoff/$(TOP)_eco.toml; do \
-	    signoff run $$config -j $(SIGNOFF_JOBS) --release || status=1; done; \
+	mkdir -p $(RELEASE_LOGS)
+	status=0; $(MAKE) --no-print-directory -k -j $(RELEASE_PARALLEL) $(addprefix release-,$(RELEASE_LEVELS)) \
+	    || status=1; \
+	for level in $(RELEASE_LEVELS); do echo "$$level: $$(grep '^SIGNOFF' $(RELEASE_LOGS)/$$level.log)"; done; \
 	exit $$status
+
+$(addprefix release-,$(RELEASE_LEVELS)): release-%:
+	start=$$(date +%s); status=0; \
+	    signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --release > $(RELEASE_LOGS)/$*.log 2>&1 || status=$$?; \
+	    echo "$*: exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_LOGS)/$*.log; \
+	    exit $$status
 
 include flow/views.mk
 

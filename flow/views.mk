@@ -21,6 +21,10 @@ VIEWS_ECO_LAYOUT ?= $(BUILD)/eco
 VIEWS_ECO_DATABASE ?= $(VIEWS_ECO_LAYOUT)/$(TOP).odb
 VIEWS_ECO_RULES ?= $(KIT_BUILD)/eco/rcx_raised.rules
 VIEWS_ECO_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_eco/report.json
+VIEWS_COMPACT_LAYOUT ?= $(BUILD)/compact/final
+VIEWS_COMPACT_DATABASE ?= $(BUILD)/compact/orfs/results/asap7/$(TOP)/base/6_final.odb
+VIEWS_COMPACT_RULES ?= $(KIT_BUILD)/eco/rcx_raised.rules
+VIEWS_COMPACT_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_compact/report.json
 
 # LIBRARIES
 # $(call views_libs,CORNER): the platform's cells in all three Vt at one corner, and the SRAMs
@@ -71,14 +75,18 @@ views_wrapper_check = $(call views_run,$(strip $(1)),VIEW_TOP=$(TOP) VIEW_PLATFO
 # $(call views_plain_sdc,FILE)
 views_plain_sdc = ! grep -nE '^\s*source\b|reference_pin|at_mean_arrival' $(1) || { echo "views: $(1) is not plain"; exit 1; }
 
-.PHONY: views views-final views-eco views-database views-bad
+.PHONY: views views-final views-eco views-compact views-database views-bad
 
-# The ECO views are left out while the ECO database does not exist. Once it does, any missing
-# input of the ECO layout fails the target.
+# The ECO and compact views are left out while their database does not exist. Once it does, any
+# missing input of that layout fails the target.
 views: views-final
 	@if [ -f $(VIEWS_ECO_DATABASE) ]; then $(VIEWS_MAKE) views-eco; else \
 	    echo; echo "********************************************************************"; \
 	    echo "*** views: ECO VIEWS SKIPPED, there is no $(VIEWS_ECO_DATABASE) yet"; \
+	    echo "********************************************************************"; fi
+	@if [ -f $(VIEWS_COMPACT_DATABASE) ]; then $(VIEWS_MAKE) views-compact; else \
+	    echo; echo "********************************************************************"; \
+	    echo "*** views: COMPACT VIEWS SKIPPED, there is no $(VIEWS_COMPACT_DATABASE) yet"; \
 	    echo "********************************************************************"; fi
 
 # $(call views_of,NAME,LAYOUT,DATABASE,RULES,SIGNOFF)
@@ -92,8 +100,13 @@ views-eco:
 	@test -f $(VIEWS_ECO_DATABASE) || { echo "views: there is no ECO database $(VIEWS_ECO_DATABASE)"; exit 1; }
 	@$(call views_of,eco,$(VIEWS_ECO_LAYOUT),$(VIEWS_ECO_DATABASE),$(VIEWS_ECO_RULES),$(VIEWS_ECO_SIGNOFF))
 
+views-compact:
+	@test -f $(VIEWS_COMPACT_DATABASE) || { echo "views: there is no compact database $(VIEWS_COMPACT_DATABASE)"; exit 1; }
+	@$(call views_of,compact,$(VIEWS_COMPACT_LAYOUT),$(VIEWS_COMPACT_DATABASE),$(VIEWS_COMPACT_RULES),$(VIEWS_COMPACT_SIGNOFF))
+
 # ONE DATABASE
-# These rules serve views-final and views-eco, which set VIEWS_NAME and the layout's files.
+# These rules serve views-final, views-eco and views-compact, which set VIEWS_NAME and the
+# layout's files.
 VIEWS_DIR = $(VIEWS_BUILD)/$(VIEWS_NAME)
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_LEF = $(VIEWS_DIR)/$(TOP).lef
@@ -106,7 +119,7 @@ VIEWS_TIMER_CHECKS = $(foreach case,$(VIEWS_CASES),$(VIEWS_WORK)/check_$(case).o
 
 ifneq ($(filter views-database,$(MAKECMDGOALS)),)
 ifeq ($(VIEWS_NAME),)
-$(error views-database is run by views-final and views-eco)
+$(error views-database is run by views-final, views-eco and views-compact)
 endif
 endif
 
