@@ -271,6 +271,44 @@ the kit update. Our own clock report on the ECO, on wires extracted with those r
 mean ``core_clk`` arrival of 368.1 ps and 52.6 ps of core skew, so its plain SDCs carry arrivals of
 their own and must not be mixed with those of the frozen layout.
 
+Compact derivative
+------------------
+
+``kbd_slice_compact`` has the ports, clocks, budgets, resets and scan chains of the frozen
+layout, laid out again on the updated kit in a smaller outline (``build/compact``). It holds no
+banned cell. Its figures here come from its routed layout, from our own clock report on it and
+from its sign-off.
+
+==================  ========================================================================
+Item                Value
+==================  ========================================================================
+Die                 276.912 x 173.070 um (47,925 um2), core inset 2.052 um west and east and
+                    2.160 um south and north
+Macro row           y = 86.688 to 170.688 um, in four groups along the north edge: the
+                    staging pair at x = 2.052 um (the 256x32 one 288 nm lower), Q0 to Q2
+                    from 32.772 to 96.932 um, R-A and R-B from 154.818 to 188.258 um, and T
+                    from 258.120 to 274.840 um
+Soft blockages      three, in the macro row (the slot beside the narrow staging macro and the
+                    two 14 um pin channels west of Q0 and west of Q2)
+``s_axis_*`` (132)  west edge, y 77.200 to 84.396 um, M4 and M6
+``m_axis_*`` (142)  east edge, y 40.592 to 170.988 um, M4 and M6: ``tdata[119:0]`` at 40.592
+                    to 82.284, ``tready`` at 86.892, ``tvalid`` at 87.084, ``tlast`` at
+                    88.080, ``tuser`` at 88.812 to 92.364 and ``tdata[127:120]`` at 170.604
+                    to 170.988
+South pins (77)     x 118.476 to 158.412 um, M5 and M7: ``ingress_clk`` at 132.396,
+                    ``ingress_rst_n`` at 148.240, ``core_clk`` at 151.788, ``scan_en`` at
+                    156.304 and ``core_rst_n`` at 157.068
+Power pins          13 ``VDD`` and 13 ``VSS`` M9 stripes of 1.6 um over the core height (y 2.151
+                    to 170.919 um), ``VSS`` centred at x = 8.052 + 21.6 k (k = 0 to 12) and
+                    ``VDD`` 2.6 um east. M8 has 8 pairs, ``VSS`` at y = 6.160 + 21.6 k.
+==================  ========================================================================
+
+The keep-outs are those of the frozen layout: the whole die on M1 to M7, and the 17.4 um gaps
+between mesh pairs on M8 and M9. The grid below the mesh is the frozen layout's. The pin
+placer chose the order inside each span, so single pins must be taken from the DEF or the
+abstract LEF. ``make views`` builds the derivative's views in ``build/views/compact``, with the
+SPEF of each corner extracted with the raised rules of the kit update.
+
 Estimates
 ---------
 

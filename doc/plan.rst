@@ -75,3 +75,5 @@ Unit                        Function                                      Clock
 .. include:: plan/llr.rst
 
 .. include:: plan/physical.rst
+
+.. include:: plan/compact.rst

@@ -98,10 +98,10 @@ comes from abutting these abstracts and appears wherever a fakeram's top VDD pin
 fakeram's bottom VSS pin. Release 1.0 keeps it, since moving a macro would change a signed-off
 layout for a shape that is not in its GDS.
 
-The compact derivative stands its 256x32 staging macro one row (270 nm) lower than the rest of
-the row, which leaves 318 nm between the two pins. ``make router-drc`` runs the router's check
-on a finished database and fails on any marker. It fails on the frozen layout and on the ECO
-layout with this one marker each:
+The compact derivative places its 256x32 staging macro one row lower than the rest of the row,
+which the macro placement's grid makes 288 nm, and leaves 336 nm between the two pins. ``make
+router-drc`` runs the router's check on a finished database and fails on any marker. It fails on
+the frozen layout and on the ECO layout with this one marker each:
 
 .. code-block:: text
 
