@@ -93,6 +93,9 @@ $(eval $(call stamp_rule,floorplan,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $
 $(eval $(call stamp_rule,place,$(FLOORPLAN_DONE) $(FLOW_RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS)))
 
 $(STAMPS)/synth.sum: $(SYNTH_DONT_USE)
+ifeq ($(LEVEL),compact)
+$(STAMPS)/floorplan.sum: $(RAISED_RC)
+endif
 $(STAMPS)/floorplan.sum: $(NETLIST)
 $(STAMPS)/place.sum: $(FLOORPLAN_DONE)
 
@@ -428,7 +431,9 @@ signoff: $(FINAL_DONE)
 # RELEASE
 # Release runs of every level, which allow nothing open and compare their figures with the ones
 # that make signoff and make signoff-compact recorded, so they run after those on the same build.
-# RELEASE_PARALLEL runs go side by side, each with SIGNOFF_JOBS threads.
+# RELEASE_PARALLEL runs go side by side, each with SIGNOFF_JOBS threads. The compact level's
+# recording run took up to 25.9 GB of the machine's 47 GB, so two do not fit, and the levels run
+# one after another.
 RELEASE_LEVELS := $(TOP) $(TOP)_eco $(TOP)_compact
 RELEASE_PARALLEL := 1
 RELEASE_LOGS := $(BUILD)/signoff/release

@@ -5,7 +5,8 @@ The plan's design review gave the thirteen findings at the head of the table, an
 reading of the plan added the reset and framing cases that follow them. The sign-off crossing
 report on the first routed layout gave row 18, which changed the reset scheme, and a review of the
 changed reset chapter by a reviewer who had only the requirements and that chapter gave rows 19
-to 26. Rows 27 and 28 come from a reading of the first routed layout's records. Each row gives the failing case as it was shown,
+to 26. Rows 27 and 28 come from a reading of the first routed layout's records. Rows 29 to 32
+come from a review of the compact derivative's plan for its budgets. Each row gives the failing case as it was shown,
 its severity, what the design does about it, and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``) in the top-level testbench ``tb/kbd_slice_tb.sv``.
 A run that does not exist yet is marked as such.
@@ -243,3 +244,40 @@ A run that does not exist yet is marked as such.
        only power changes, and the sign-off bench may not reach inside the design. The mutant
        stays listed as surviving.
      - Unit testbench ``tests/unit/tb_kbd_clock_ctrl.sv`` fails on it; ``runs/2026-12-21-mutants.rst``
+   * - 29
+     - Utilization was budgeted on the old kit over the whole core. On the updated kit the routed
+       cells fill about two thirds of the rows left after macros, halos and channels, so a
+       placement density carried over from release 1.0 leaves no room for the tree, hold and
+       repair cells.
+     - high
+     - The budget is standard-cell density in the free rows with the updated kit's areas, and the
+       placement density (0.70) and the 14 um channels are set from it before the first
+       placement.
+     - The floorplan's density budget line (33,039 um2 free, 62.5% at the floorplan) and global
+       routing of each arrangement and density in ``runs/2026-12-22-compact.rst``
+   * - 30
+     - An outline sized from a utilization figure lands one row over the goal: 626 rows give
+       48,075 um2, which only sign-off's goals would show.
+     - high
+     - The die and core are fixed on the row and site grid (625 rows, 47,925 um2), and the
+       floorplan stops on a die over 48,000 um2 or off 1.6:1.
+     - ``make LEVEL=compact outline-bad`` (626 rows stop with FLW-0150); sign-off ``goals``
+   * - 31
+     - The question of the M4 marker beside the staging macro came after the release runs. A real
+       fault in the shared grid script would void every sign-off and release run made before
+       its fix.
+     - medium
+     - The marker was settled first: two abstract pins 48 nm apart where the technology LEF asks
+       72 nm and the kit's rules 24 nm, with no metal in the GDS, so the grid script is unchanged.
+       The derivative stands its staging macros apart. ``make release`` runs every level as one
+       command on a finished build.
+     - ``runs/2026-12-22-grid-marker.rst``; ``make router-drc`` (fails on the frozen layout, passes
+       on the derivative); ``make release``
+   * - 32
+     - No timing budget at the raised capacitance: the ECO of release 1.0 closed at +9.7 ps only
+       after its repair could size scan flops.
+     - medium
+     - Scan flops are free to resize from the first repair, the banned cells are dont-use from
+       synthesis on, and detailed routing starts only with +5 ps of setup at global routing.
+     - Slack at placement, global routing and routed in ``runs/2026-12-22-compact.rst``;
+       sign-off ``slack`` of ``kbd_slice_compact``
