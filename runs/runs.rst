@@ -102,7 +102,18 @@ TT and FF, on extracted wires. The DRC count is the router's.
      - 0
      - no synthesis
      - ``2026-12-21-eco.rst``, ``2026-12-21-signoff.rst``
+   * - Compact derivative on the updated kit, 625-row outline, macro row by data flow (run 3)
+     - ``f54d442`` (layout scripts), sign-off at ``b01944e``
+     - GDS, whole sign-off
+     - 116,707 / 121,826 (126,626 routed)
+     - +25.1 / 0
+     - +7.1 (FF)
+     - 1 gcell edge over its derated capacity by 1 track, with free tracks
+     - 0
+     - 20,642 (at the floorplan)
+     - ``2026-12-22-compact.rst``
 
 The whole sign-off's figures are in ``signoff.csv``, which ``signoff run --record`` writes.
 Synthesis-only trials are in ``2026-12-21-unit-synthesis.rst`` and ``2026-12-21-k-choice.rst``, and
-the mutation runs in ``2026-12-21-mutants.rst``.
+the mutation runs in ``2026-12-21-mutants.rst``. The M4 marker beside the staging macros is
+settled in ``2026-12-22-grid-marker.rst``.

@@ -8,6 +8,10 @@ not applicable, and ``signoff lock`` in the working checkout passed instead.
 
 * ``frozen_signoff.txt`` and ``eco_signoff.txt``: the check and verdict lines of ``signoff run``
   on each level, from the runs that the run record "Sign-off of both levels" names.
+* ``compact_signoff.txt``: the check, figure and verdict lines of the compact derivative's
+  recording run (``signoff run signoff/kbd_slice_compact.toml -j 4 --record``), started in the
+  working checkout at ``b01944e`` on the layout that the scripts of ``f54d442`` built, so its
+  lock line is kept.
 * ``release_signoff.txt``: the check, figure and verdict lines of the release runs of both
   levels (``signoff run --release``), which compare the locked limits and the recorded figures;
   each run is headed by a line of its own that names the command and commit, and their lock lines
@@ -17,3 +21,6 @@ not applicable, and ``signoff lock`` in the working checkout passed instead.
   ``make signoff``. The timing summary comes from the
   timer's read-back of each database's netlist, SPEF and plain SDC; the IR and power summaries
   come from that level's sign-off report.
+* ``compact_timing.txt``, ``compact_ir.txt`` and ``compact_power.txt``: the same summaries of the
+  compact derivative, written by ``make views-compact`` on the working build after the
+  derivative's recording sign-off.
