@@ -135,8 +135,16 @@ Each ran with ``make LEVEL=compact`` on run 3's layout.
     slvt-share: PASS 6.7% SLVT (8,536 of 126,626 standard cells, limit 32%)
     outline: 626 rows, die 277.344 x 173.340 um (48075 um2, 1.6000:1), core 273.240 x 169.020 um
 
-The last line is ``make LEVEL=compact outline-bad``, the floorplan's outline script on 626 rows,
-which then stops with its error FLW-150 (die area over 48,000 um2).
+The outline line is ``make LEVEL=compact outline-bad``, the floorplan's outline script on 626
+rows, which then stops with its error FLW-150 (die area over 48,000 um2).
+
+The idle-power ratio (``make LEVEL=compact idle-power``, two power runs of sign-off at SS) gives
+1.72 mW of standard-cell power in the idle window against 23.38 mW under the sustained workload:
+
+.. code-block:: text
+
+    idle-power: PASS 7.3% of the workload's standard-cell power (limit 15%)
+
 The equivalence proofs ended EQUIVALENT with scan held off: the RTL against the derivative's
 synthesized netlist (``make LEVEL=compact equivalence-synthesis``, 119 s) and that netlist against
 the routed one (``make LEVEL=compact equivalence-final``, 10 s).
@@ -174,6 +182,7 @@ Worst hold slack, FF                           +5.3 ps             +6.4 ps      
 Core skew at SS, own report                    53.2 ps             52.6 ps             45.8 ps
 Static IR drop, VDD / VSS                      2.45% / 2.19%       2.45% / 2.19%       2.40% / 2.20%
 Power at SS, workload (macros)                 65.02 mW (42.97)    66.47 mW (42.97)    66.34 mW (42.96)
+Idle standard-cell power ratio                 6.6%                7.5%                7.3%
 SLVT share                                     6.4%                6.7%                6.7%
 Banned instances                               70,818              0                   0
 =============================================  ==================  ==================  ==================

@@ -88,10 +88,10 @@ Verdict
 The GDS does not break the kit's rules. The fakeram cells have no layout, and the GDS merge leaves
 them empty, so the GDS holds no metal below M7 in the marker's area (only the M7 and M9 straps
 cross it). The marker stands between two abstract pins, which the router holds to the technology
-LEF's wide-metal table. Sign-off's drc draws the pins of such black boxes into the GDS and runs
-the flow's KLayout deck, whose M4 spacing is 24 nm. Its routing check leaves spacing between
-supply wires to drc. We ran that deck on the two pins alone and it found nothing, while a control
-pair 20 nm apart gave two M4.S.1 markers.
+LEF's wide-metal table. Sign-off's drc passed on both layouts of release 1.0, and its notes say
+that it takes the SRAMs as their LEF pins and runs the deck on a sample of windows. We ran the
+flow's KLayout deck, whose M4 spacing is 24 nm, on the two pins alone and it found nothing, while
+a control pair 20 nm apart gave two M4.S.1 markers.
 
 The grid script needs no change, and both layouts of release 1.0 stand as signed off. The marker
 comes from abutting these abstracts and appears wherever a fakeram's top VDD pin meets another
