@@ -82,7 +82,8 @@ Cells at the floorplan              20,642
 
 The cells fill 62.5% of the free rows at the floorplan, against 48% in release 1.0, and the
 outline implies 65.4% utilization with the macros counted over the whole core. Release 1.0
-added about 6% of cell area in the tree, hold and repair cells, which gives about 66% routed.
+added about 6% of cell area in the tree, hold and repair cells, which gives about 66% routed
+(the routed layout holds 21,700 um2, 65.7% of the free rows).
 The placement density is 0.70, which leaves those cells about 7 points.
 
 Power grid
@@ -93,7 +94,8 @@ via stacks, dense M5 straps over each SRAM onto its M4 supply pins, and the mesh
 stripes at a 21.6 um pitch on M8 and M9. The narrower die holds 13 pairs of M9 stripes, against
 14. Release 1.0 dropped 2.45% on VDD, most of it at the staging macro's fixed 3 mW at the west
 end, which the derivative keeps. The cell power is about the same on 16% less area, so we
-estimated the drop at under 3% and left the grid as it is.
+estimated the drop at under 3% and left the grid as it is. Sign-off read 2.40% on VDD and 2.20%
+on VSS, with the worst point still at the staging macros.
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
