@@ -16,6 +16,10 @@ not applicable, and ``signoff lock`` in the working checkout passed instead.
   levels (``signoff run --release``), which compare the locked limits and the recorded figures;
   each run is headed by a line of its own that names the command and commit, and their lock lines
   are kept, since those runs were made in the working checkout.
+* ``release_1_1_signoff.txt``: the same lines of the release runs made on the current bench at
+  ``bbbc17b`` (run record "Release runs of release 1.1"), written from their logs with the note
+  lines and the runs' own exit lines left out. Each run is headed by a line that names the
+  command and commit, and the lock lines are kept.
 * ``frozen_timing.txt``, ``frozen_ir.txt``, ``frozen_power.txt`` and their ``eco_`` twins:
   written by ``make views`` (``flow/views_summary.tcl``), run on the same build after that
   ``make signoff``. The timing summary comes from the
