@@ -431,21 +431,43 @@ signoff: $(FINAL_DONE)
 # RELEASE
 # Release runs of every level, which allow nothing open and compare their figures with the ones
 # that make signoff and make signoff-compact recorded, so they run after those on the same build.
-# RELEASE_PARALLEL runs go side by side, each with SIGNOFF_JOBS threads. The compact level's
-# recording run took up to 25.9 GB of the machine's 47 GB, so two do not fit, and the levels run
-# one after another.
+# One whole sign-off took up to 28 GiB of the machine's 47 GiB while its heavy checks
+# (RELEASE_HEAVY) ran, and 11 to 12 GiB from then on, while only drc, mutants and rtl were left;
+# one run's tail beside the next one's head took up to 36 GiB (run record "Release runs of
+# release 1.1"). Two heads do not fit side by side, a head beside a tail does, and one level
+# after another takes about eight and a half hours here. So the levels start in
+# order, each once the run before it has a result for every heavy check and the run before that
+# has ended, so at most two runs overlap. Each run has SIGNOFF_JOBS threads and its own output folder.
 RELEASE_LEVELS := $(TOP) $(TOP)_eco $(TOP)_compact
-RELEASE_PARALLEL := 1
+RELEASE_HEAVY := lvs equiv bench coverage power ir macros routing gatesim exceptions slack
 RELEASE_LOGS := $(BUILD)/signoff/release
+RELEASE_POLL_S := 30
 .PHONY: $(addprefix release-,$(RELEASE_LEVELS))
 release:
 	mkdir -p $(RELEASE_LOGS)
-	status=0; $(MAKE) --no-print-directory -k -j $(RELEASE_PARALLEL) $(addprefix release-,$(RELEASE_LEVELS)) \
-	    || status=1; \
-	for level in $(RELEASE_LEVELS); do echo "$$level: $$(grep '^SIGNOFF' $(RELEASE_LOGS)/$$level.log)"; done; \
+	@status=0; prev=; before=; \
+	for level in $(RELEASE_LEVELS); do \
+	    log=$(RELEASE_LOGS)/$$level.log; rm -f $$log; \
+	    if [ -n "$$before" ]; then wait $$before; fi; \
+	    echo "$$level: release run started at $$(date +%T)"; \
+	    ( start=$$(date +%s); rc=0; \
+	      signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release > $$log 2>&1 || rc=$$?; \
+	      echo "$$level: exit $$rc after $$(( $$(date +%s) - start )) s" >> $$log ) & \
+	    before=$$prev; prev=$$!; \
+	    until grep -q "^$$level: exit" $$log 2>/dev/null || { missing=0; \
+	        for check in $(RELEASE_HEAVY); do \
+	            grep -qE "^(PASS|FAIL|N/A) +$$check " $$log 2>/dev/null || missing=1; done; \
+	        [ $$missing = 0 ]; }; do sleep $(RELEASE_POLL_S); done; \
+	done; \
+	wait; \
+	for level in $(RELEASE_LEVELS); do log=$(RELEASE_LOGS)/$$level.log; \
+	    grep -q "^$$level: exit 0 " $$log || status=1; \
+	    echo "$$level: $$(grep -E "^(SIGNOFF|$$level: exit)" $$log | tr '\n' ' ')"; done; \
 	exit $$status
 
+# One level's release run alone.
 $(addprefix release-,$(RELEASE_LEVELS)): release-%:
+	mkdir -p $(RELEASE_LOGS)
 	start=$$(date +%s); status=0; \
 	    signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --release > $(RELEASE_LOGS)/$*.log 2>&1 || status=$$?; \
 	    echo "$*: exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_LOGS)/$*.log; \
