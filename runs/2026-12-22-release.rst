@@ -73,16 +73,29 @@ The ECO level, ``signoff run signoff/kbd_slice_eco.toml -j 4 --release``, exited
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS kbd_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The compact derivative's run, ``signoff run signoff/kbd_slice_compact.toml -j 4 --release``, had
-not ended when this record was written.
+The compact derivative, ``signoff run signoff/kbd_slice_compact.toml -j 4 --release``, started
+beside the ECO run's last checks, exited 0 after 9,731 s:
 
-The figures of both runs equal the recorded ones to the last digit (setup +21.5 and +9.7 ps at
-SS, hold +5.3 and +6.4 ps at FF, 65.02 and 66.47 mW at SS), and so do those of release 1.0's
-release runs.
+.. code-block:: text
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 6143 s
+    PASS  gatesim      24 of 24 items passed, 6553 s
+    PASS  mutants      2 of 2 items passed, 7571 s
+    PASS  rtl          7 of 7 items passed, 9688 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kbd_slice_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures of all three runs equal the recorded ones to the last digit (setup +21.5, +9.7 and
++25.1 ps at SS, hold +5.3, +6.4 and +7.1 ps at FF, 65.02, 66.47 and 66.34 mW at SS); those of the
+two release 1.0 levels equal their release runs of release 1.0 as well. The derivative's die is
+47,925 um2 against the goal of at most 48,000. Power, IR drop and every slack through a macro pin
+rest on the SRAMs' typical-only views and are estimates.
 
 The bench of these runs has the group that ``1577cc0`` added to ``+test=limits`` after the
 recording runs of release 1.0; with it, the ``bench``, ``gatesim``, ``coverage`` and ``mutants``
-checks of both release 1.0 levels pass. The check, figure and verdict lines of the runs that ended are
+checks of both release 1.0 levels pass. The check, figure and verdict lines of the three runs are
 in ``doc/reports/release_1_1_signoff.txt``.
 
 Not checked
