@@ -273,7 +273,7 @@ A run that does not exist yet is marked as such.
        command on a finished build.
      - ``runs/2026-12-22-grid-marker.rst``; ``make router-drc`` (fails on the frozen layout, passes
        on the derivative); the release runs of every level in ``runs/2026-12-22-release.rst``
-       (``make release`` as one command not yet run)
+       and the one ``make release`` at ``f817f2a``, which passed on all three
    * - 32
      - No timing budget at the raised capacitance: the ECO of release 1.0 closed at +9.7 ps only
        after its repair could size scan flops.

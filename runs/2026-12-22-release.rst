@@ -101,5 +101,45 @@ in ``doc/reports/release_1_1_signoff.txt``.
 Not checked
 -----------
 
-* ``make release`` as one command over the three levels, with either recipe.
+* ``make release`` as one command over the three levels, in the runs above, with either
+  recipe; the next section records it.
 * ``make signoff-compact`` as one command from a clean checkout.
+
+One ``make release`` over the three levels
+------------------------------------------
+
+Later, ``make release SIGNOFF_JOBS=4`` ran as one command, in the working checkout at
+``f817f2a`` (the recipe of ``1b773f2``) on the same build, with nothing else running on the
+machine. Its output, which the target prints:
+
+.. code-block:: text
+
+    mkdir -p build/signoff/release
+    kbd_slice: release run started at 02:47:44
+    kbd_slice_eco: release run started at 04:47:23
+    kbd_slice_compact: release run started at 06:57:02
+    kbd_slice: SIGNOFF PASS kbd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults kbd_slice: exit 0 after 10566 s
+    kbd_slice_eco: SIGNOFF PASS kbd_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults kbd_slice_eco: exit 0 after 10882 s
+    kbd_slice_compact: SIGNOFF PASS kbd_slice_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults kbd_slice_compact: exit 0 after 9210 s
+
+The levels started in order, each when the run before it had a result for every heavy check:
+the ECO level at 7,179 s of the frozen run, when its ``gatesim`` had passed, and the compact
+derivative at 7,779 s of the ECO run, when its ``gatesim`` had passed and the frozen run had
+ended. So never more than two runs overlapped. The whole command took 24,168 s, 6 h 43 min
+(02:47:44 to 09:30:32), and make reported no error: the recipe fails unless every level's log
+ends with exit 0.
+
+=====================  ========  ========  =======================
+Level                  Started   Run time  Verdict
+=====================  ========  ========  =======================
+``kbd_slice``          02:47:44  10,566 s  SIGNOFF PASS, 29 passed
+``kbd_slice_eco``      04:47:23  10,882 s  SIGNOFF PASS, 30 passed
+``kbd_slice_compact``  06:57:02  9,210 s   SIGNOFF PASS, 29 passed
+=====================  ========  ========  =======================
+
+Memory in use, from ``free`` every 60 s, peaked at 35.3 GiB of 47 GiB (36,097 MiB, at 05:43),
+while the frozen run's last checks ran beside the ECO run's first ones.
+
+Every run's ``record`` check passed, so their figures equal the recorded ones, as in the runs
+above. The check, figure and verdict lines of the three runs are in
+``doc/reports/make_release_signoff.txt``.

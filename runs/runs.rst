@@ -116,5 +116,5 @@ TT and FF, on extracted wires. The DRC count is the router's.
 The whole sign-off's figures are in ``signoff.csv``, which ``signoff run --record`` writes.
 Synthesis-only trials are in ``2026-12-21-unit-synthesis.rst`` and ``2026-12-21-k-choice.rst``, and
 the mutation runs in ``2026-12-21-mutants.rst``. The M4 marker beside the staging macros is
-settled in ``2026-12-22-grid-marker.rst``, and the release runs on the current bench are in
-``2026-12-22-release.rst``.
+settled in ``2026-12-22-grid-marker.rst``, and the release runs on the current bench, with the
+one ``make release`` over the three levels, are in ``2026-12-22-release.rst``.

@@ -20,6 +20,11 @@ not applicable, and ``signoff lock`` in the working checkout passed instead.
   ``bbbc17b`` (run record "Release runs of release 1.1"), written from their logs with the note
   lines and the runs' own exit lines left out. Each run is headed by a line that names the
   command and commit, and the lock lines are kept.
+* ``make_release_signoff.txt``: the same lines of the three release runs that one ``make
+  release SIGNOFF_JOBS=4`` made at ``f817f2a`` (run record "Release runs of release 1.1", section
+  "One make release over the three levels"), written from their logs by ``grep -E '^(signoff
+  |PASS|FAIL|N/A|figures|SIGNOFF)'``, each headed by a line that names the command, commit and
+  start time, and followed by the exit line that the recipe appends to that level's log.
 * ``frozen_timing.txt``, ``frozen_ir.txt``, ``frozen_power.txt`` and their ``eco_`` twins:
   written by ``make views`` (``flow/views_summary.tcl``), run on the same build after that
   ``make signoff``. The timing summary comes from the
