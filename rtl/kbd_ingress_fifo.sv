@@ -11,7 +11,9 @@ module kbd_ingress_fifo
   output logic s_axis_tready,
 
   input  logic core_clk,
-  input  logic core_reset,
+  input  logic core_rst_n_sync,          // port reset through its synchroniser
+  output logic core_reset,               // reset of the core's units, this read side among them
+  output logic llr_stream_on,            // low while the LLR stream is withdrawn
   output logic rd_valid,
   output logic rd_cut,
   output logic [FIFO_W-1:0] rd_data,
@@ -37,7 +39,8 @@ module kbd_ingress_fifo
   typedef enum logic [1:0] {
     CORE_FLUSH,
     CORE_RELEASE,
-    CORE_RUN
+    CORE_RUN,
+    CORE_REQUEST
   } core_state_t;
 
   function automatic logic [PTR_W-1:0] to_gray(input logic [PTR_W-1:0] value);
@@ -205,6 +208,9 @@ module kbd_ingress_fifo
   core_state_t core_state;
   logic [BLANK_W-1:0] blank_count;
   logic blank_done;
+  logic [1:0] hold_count;
+  logic hold_done;
+  logic stream_on_q;
   logic [PTR_W-1:0] read_count;            // binary copy of read_gray
   logic [PTR_W-1:0] read_next;
   logic [PTR_W-1:0] cut_position;
@@ -214,19 +220,40 @@ module kbd_ingress_fifo
   logic load;
 
   assign blank_done = &blank_count;
+  assign hold_done = &hold_count;
 
-  // A flush restarted just after the previous one ends can see the old acknowledge. The blanking
-  // count outlasts that acknowledge's round trip, so it is ignored.
+  // RESET ORDER
+  // The port reset raises the flush request, stops the reads and withdraws the LLR stream at
+  // once, while the units keep running. The units, this read side among them, enter reset at
+  // the edge at which the core sees the acknowledge, which the ingress side raises only after it
+  // has lowered s_axis_tready and cleared its write pointer. The request rises only while the
+  // acknowledge is low, so the acknowledge seen after it answers that request. The units stay in
+  // reset for at least three edges and until the port reset has ended, and the stream stays
+  // withdrawn until they leave it.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      core_state <= CORE_FLUSH;
-      flush_request <= 1'b1;
-      blank_count <= '0;
+    if (!core_rst_n_sync) begin
+      core_state <= CORE_REQUEST;
+      stream_on_q <= 1'b0;
+      if (!flush_ack_sync)
+        flush_request <= 1'b1;
+      core_reset <= flush_request & flush_ack_sync;
     end
     else begin
-      if (!blank_done)
-        blank_count <= blank_count + 1'b1;
       case (core_state)
+        CORE_REQUEST: begin
+          if (core_reset) begin
+            if (hold_done) begin
+              core_state <= CORE_FLUSH;
+              core_reset <= 1'b0;
+              stream_on_q <= 1'b1;
+            end
+          end
+          else begin
+            if (!flush_ack_sync)
+              flush_request <= 1'b1;
+            core_reset <= flush_request & flush_ack_sync;
+          end
+        end
         CORE_FLUSH: begin
           if (blank_done && flush_ack_sync) begin
             core_state <= CORE_RELEASE;
@@ -243,10 +270,28 @@ module kbd_ingress_fifo
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (!core_reset)
+      hold_count <= '0;
+    else if (!hold_done)
+      hold_count <= hold_count + 1'b1;
+  end
+
+  // The flush ends no sooner than the blanking count after the port reset ends, which sets the
+  // time of the first beat after a core reset that the interface specification gives.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync)
+      blank_count <= '0;
+    else if (!blank_done)
+      blank_count <= blank_count + 1'b1;
+  end
+
+  assign llr_stream_on = core_rst_n_sync & stream_on_q;
+
   // read pointer
   assign at_cut = cut_pending & (read_count == cut_position);
   assign entry_ready = (read_gray != write_gray_sync);
-  assign load = (core_state == CORE_RUN) & (~rd_valid | rd_pop) & (at_cut | entry_ready);
+  assign load = (core_state == CORE_RUN) & core_rst_n_sync & (~rd_valid | rd_pop) & (at_cut | entry_ready);
   assign read_next = read_count + 1'b1;
 
   always_ff @(posedge core_clk) begin

@@ -29,7 +29,8 @@ module kbd_slice
   // RESETS
   logic ingress_rst_n_sync;
   logic core_rst_n_sync;
-  logic core_reset;
+  logic core_reset;                     // reset of the core's units, ordered by the ingress FIFO
+  logic llr_stream_on;
 
   kbd_reset_sync u_ingress_reset_sync (
     .clk         (ingress_clk),
@@ -43,7 +44,6 @@ module kbd_slice
     .rst_n_sync  (core_rst_n_sync)
   );
 
-  assign core_reset = ~core_rst_n_sync;
 
   // UNIT CLOCKS
   logic parser_clk;
@@ -83,7 +83,9 @@ module kbd_slice
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tready      (s_axis_tready),
     .core_clk           (core_clk),
+    .core_rst_n_sync    (core_rst_n_sync),
     .core_reset         (core_reset),
+    .llr_stream_on      (llr_stream_on),
     .rd_valid           (fifo_valid),
     .rd_cut             (fifo_cut),
     .rd_data            (fifo_data),
@@ -302,7 +304,9 @@ module kbd_slice
   );
 
   // EGRESS
-  logic egress_tvalid;
+  logic                egress_tvalid;
+  logic [M_USER_W-1:0] egress_tuser;
+  logic                egress_tlast;
 
   kbd_egress u_egress (
     .clk           (egress_clk),
@@ -315,14 +319,17 @@ module kbd_slice
     .in_last       (llr_last),
     .m_axis_tvalid (egress_tvalid),
     .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tuser  (m_axis_tuser),
-    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (egress_tuser),
+    .m_axis_tlast  (egress_tlast),
     .m_axis_tready (m_axis_tready),
     .credit_count  (credit_count)
   );
 
-  // No beat is offered from the edge at which the core reset starts, one cycle before the egress clears.
-  assign m_axis_tvalid = egress_tvalid & core_rst_n_sync;
+  // The stream is withdrawn from the edge at which the port reset reaches its synchroniser's
+  // output until the units leave reset, tuser and tlast with tvalid.
+  assign m_axis_tvalid = egress_tvalid & llr_stream_on;
+  assign m_axis_tuser = egress_tuser & {M_USER_W{llr_stream_on}};
+  assign m_axis_tlast = egress_tlast & llr_stream_on;
 
   // CLOCK GATES
   kbd_clock_ctrl u_clock_ctrl (

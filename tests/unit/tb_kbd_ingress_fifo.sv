@@ -20,7 +20,8 @@ module tb_kbd_ingress_fifo;
   logic core_rst_n = 1'b0;
   logic ingress_rst_n_sync;
   logic core_rst_n_sync;
-  logic core_reset;
+  logic core_reset;                    // reset of the core's units, from the DUT
+  logic llr_stream_on;
 
   // Both clocks wander by a few picoseconds a half period so that their phase drifts.
   always begin
@@ -45,8 +46,6 @@ module tb_kbd_ingress_fifo;
     .rst_n_sync(core_rst_n_sync)
   );
 
-  assign core_reset = ~core_rst_n_sync;
-
   // DUT
   logic [AXIS_W-1:0] s_axis_tdata;
   logic s_axis_tuser;
@@ -67,7 +66,9 @@ module tb_kbd_ingress_fifo;
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
     .core_clk(core_clk),
+    .core_rst_n_sync(core_rst_n_sync),
     .core_reset(core_reset),
+    .llr_stream_on(llr_stream_on),
     .rd_valid(rd_valid),
     .rd_cut(rd_cut),
     .rd_data(rd_data),
@@ -129,10 +130,40 @@ module tb_kbd_ingress_fifo;
     {s_axis_tlast, s_axis_tuser, s_axis_tdata} = '0;
   end
 
+  // RESET ORDER
+  // From the core edge at which the units enter reset until the core aligns its read pointer,
+  // the ingress side must take no beat. Beats taken before the units' reset are in flight.
+  bit units_held = 1'b0;
+  int units_resets = 0;
+  int held_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (core_reset === 1'b1 && !units_held) begin
+      units_held = 1'b1;
+      units_resets++;
+    end
+    if (units_held && core_reset !== 1'b1 && u_dut.core_state == 2'd1)
+      units_held = 1'b0;
+  end
+
+  // The stream is withdrawn from the edge after the synchronised port reset falls until the
+  // units have left reset.
+  always @(posedge core_clk) begin
+    if (core_rst_n_sync === 1'b0 && llr_stream_on !== 1'b0)
+      fail("LLR stream on while the synchronised core reset is asserted");
+    if (core_reset === 1'b1 && llr_stream_on !== 1'b0)
+      fail("LLR stream on while the units are in reset");
+  end
+
   always @(posedge ingress_clk) begin
     // observe before this edge's updates
     if (!ingress_rst_n_sync && s_axis_tready)
       fail("tready high while the synchronised ingress reset is asserted");
+    if (units_held) begin
+      held_edges++;
+      if (s_axis_tready !== 1'b0)
+        fail("tready high while the units behind the ingress stream are in reset or before the pointers are aligned");
+    end
     if (reset_before && u_dut.write_count != write_before)
       fail("write pointer moved during the ingress reset");
     reset_before = !ingress_rst_n_sync;
@@ -387,6 +418,10 @@ module tb_kbd_ingress_fifo;
 
     $display("accepted %0d, delivered %0d, markers %0d, ingress resets %0d, flushes %0d",
              accepted, delivered, markers, ingress_resets, flushes);
+    $display("units' resets %0d, ingress edges checked from a units' reset to the alignment %0d",
+             units_resets, held_edges);
+    if (units_resets == 0 || held_edges == 0)
+      fail("no units' reset seen");
     $display("first accepted beat after the synchronised ingress reset ends: %0.1f to %0.1f ns",
              first_latency_min[0] / 1000.0, first_latency_max[0] / 1000.0);
     $display("first kept beat after a core reset release: %0.1f to %0.1f ns",
