@@ -17,8 +17,8 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ingress_clk]
 
 # RESET INPUTS
-# Both resets assert asynchronously and are released through synchronisers, so they are
-# bounded to one core period with no hold check.
+# Each reset port may change at any time and reaches nothing but the data input of the first
+# flop of its two-flop synchroniser, so it is bounded to one core period with no hold check.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n ingress_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ingress_rst_n}]
 

@@ -17,9 +17,9 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ingress_clk]
 
 # RESET INPUTS
-# The tester holds both resets inactive through a shift, so they carry no timing in this mode.
-# Their functional bound of one core period cannot hold against the shift budget of 4 ns on
-# m_axis_tvalid, which the core reset gates directly.
+# Each reset port reaches nothing but the data input of its synchroniser's first flop, which
+# takes its scan input in shift, so neither carries a path that a shift uses. Both are set to
+# their inactive level, at which the tester holds them through a shift.
 set_case_analysis 1 [get_ports {core_rst_n ingress_rst_n}]
 
 # OCV

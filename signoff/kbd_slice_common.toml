@@ -35,7 +35,7 @@ reason = "FIFO words are read only after the synchronised write pointer shows th
 scheme = "reset"
 from = ["core_rst_n", "ingress_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each released through a two-flop synchroniser of its own clock"
+reason = "reset ports, asynchronous to their clocks, each asserted and released through a two-flop synchroniser of its own clock"
 
 # SCAN
 [[inserted]]
