@@ -370,6 +370,38 @@ tests:
 	@$(call testbench,llr,kbd_llr_tb,$(RTL_FOR_TESTS) model/kbd_model_llr_pkg.sv tests/unit/kbd_llr_tb.sv,^kbd_llr_tb: PASS)
 	@$(call testbench,reduce_model,reduce_model_tb,rtl/kbd_pkg.sv model/kbd_model_reduce_pkg.sv tests/model/reduce_model_tb.sv,^PASS reduce_model_tb)
 	@$(call testbench,slice_model,slice_model_tb,rtl/kbd_pkg.sv $(MODEL_PACKAGES) model/kbd_model_pkg.sv tb/kbd_slice_tb_stimulus_pkg.sv tests/model/slice_model_tb.sv,^PASS slice_model_tb)
+	@$(MAKE) --no-print-directory stream-check
+
+# LLR STREAM CHECK
+# The top-level bench's reset tests with a checker bound into the slice, which needs m_axis_tuser
+# and m_axis_tlast low whenever m_axis_tvalid is low. It must fail on a slice whose egress
+# register drives those ports directly.
+STREAM_BUILD := $(TEST_BUILD)/stream
+STREAM_TESTS := reset_core reset_ingress
+BENCH_FILES := $(MODEL_PACKAGES) model/kbd_model_pkg.sv tb/kbd_slice_tb_stimulus_pkg.sv tb/kbd_slice_tb.sv
+STREAM_RTL ?= $(RTL_FILES)
+.PHONY: stream-check stream-check-bad
+stream-check:
+	mkdir -p $(STREAM_BUILD)
+	verilator --binary --timing --assert -Wno-fatal -j $(THREADS) --timescale 1ns/1ps --top-module kbd_slice_tb \
+	    -Mdir $(STREAM_BUILD) $(STREAM_RTL) tests/models/*.sv $(BENCH_FILES) tests/unit/kbd_slice_stream_check.sv \
+	    > $(STREAM_BUILD)/build.log 2>&1 || { tail -20 $(STREAM_BUILD)/build.log; exit 1; }
+	for test in $(STREAM_TESTS); do \
+	    $(STREAM_BUILD)/Vkbd_slice_tb +test=$$test > $(STREAM_BUILD)/$$test.log 2>&1; \
+	    grep -q '^stream check: PASS' $(STREAM_BUILD)/$$test.log && grep -q '^BENCH PASS' $(STREAM_BUILD)/$$test.log \
+	        || { grep -E '^ERROR|^stream check|^BENCH' $(STREAM_BUILD)/$$test.log | head -5; exit 1; }; \
+	    echo "$$test: $$(grep '^stream check' $(STREAM_BUILD)/$$test.log)"; done
+
+# The bad slice is the RTL with the three port assignments taken from the egress register alone.
+STREAM_BAD := $(TEST_BUILD)/stream_bad
+stream-check-bad:
+	rm -rf $(STREAM_BAD) && mkdir -p $(STREAM_BAD)
+	sed -e 's/^  assign m_axis_tuser = .*/  assign m_axis_tuser = egress_tuser;/' \
+	    -e 's/^  assign m_axis_tlast = .*/  assign m_axis_tlast = egress_tlast;/' rtl/kbd_slice.sv > $(STREAM_BAD)/kbd_slice.sv
+	! grep -q 'llr_stream_on}}' $(STREAM_BAD)/kbd_slice.sv
+	! $(MAKE) --no-print-directory stream-check STREAM_BUILD=$(abspath $(STREAM_BAD))/build \
+	    STREAM_RTL="$(filter-out rtl/kbd_slice.sv,$(RTL_FILES)) $(STREAM_BAD)/kbd_slice.sv" > $(STREAM_BAD)/run.log 2>&1
+	grep '^ERROR.*stream check' $(STREAM_BAD)/run.log | head -2
 
 
 ci:
@@ -377,6 +409,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 	@$(call ci_step,unit and model testbenches)
 	$(MAKE) --no-print-directory tests
+	$(MAKE) --no-print-directory stream-check-bad
 	@$(call ci_step,synthesis)
 	$(MAKE) --no-print-directory synth
 	@$(call ci_step,floorplan and placement)
