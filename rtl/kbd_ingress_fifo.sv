@@ -330,8 +330,10 @@ module kbd_ingress_fifo
   end
 
   // cut marker
+  // The port reset clears the cut handshake at once. The units' reset waits for the ingress
+  // side, which at power-up must not take an acknowledge that nothing has defined yet.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (core_reset || !core_rst_n_sync) begin
       cut_pending <= 1'b0;
       cut_ack <= 1'b0;
     end

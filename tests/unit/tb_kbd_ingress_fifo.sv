@@ -137,8 +137,13 @@ module tb_kbd_ingress_fifo;
   int units_resets = 0;
   int held_edges = 0;
 
+  bit core_judged = 1'b0;             // from the first edge of the synchronised core reset
+  bit ingress_judged = 1'b0;
+
   always @(posedge core_clk) begin
-    if (core_reset === 1'b1 && !units_held) begin
+    if (core_rst_n_sync === 1'b0)
+      core_judged = 1'b1;
+    if (core_judged && core_reset === 1'b1 && !units_held) begin
       units_held = 1'b1;
       units_resets++;
     end
@@ -148,18 +153,25 @@ module tb_kbd_ingress_fifo;
 
   // The stream is withdrawn from the edge after the synchronised port reset falls until the
   // units have left reset.
+  // The units' state is unknown at power-up until their first reset.
+  bit stream_judged = 1'b0;
+
   always @(posedge core_clk) begin
-    if (core_rst_n_sync === 1'b0 && llr_stream_on !== 1'b0)
+    if (stream_judged && core_rst_n_sync === 1'b0 && llr_stream_on !== 1'b0)
       fail("LLR stream on while the synchronised core reset is asserted");
-    if (core_reset === 1'b1 && llr_stream_on !== 1'b0)
+    if (stream_judged && core_reset === 1'b1 && llr_stream_on !== 1'b0)
       fail("LLR stream on while the units are in reset");
+    if (core_reset === 1'b1)
+      stream_judged = 1'b1;
   end
 
   always @(posedge ingress_clk) begin
     // observe before this edge's updates
     if (!ingress_rst_n_sync && s_axis_tready)
       fail("tready high while the synchronised ingress reset is asserted");
-    if (units_held) begin
+    if (ingress_rst_n_sync === 1'b0)
+      ingress_judged = 1'b1;
+    if (units_held && ingress_judged) begin
       held_edges++;
       if (s_axis_tready !== 1'b0)
         fail("tready high while the units behind the ingress stream are in reset or before the pointers are aligned");
@@ -218,8 +230,15 @@ module tb_kbd_ingress_fifo;
   logic pop_enable = 1'b0;
   assign rd_pop = rd_valid & pop_enable & ~core_reset;
 
+  // A head that the parser pops between the port reset and the units' reset is discarded by
+  // that reset, as is every beat the flush clears, so it is not compared.
+  int withdrawn_pops = 0;
+
   always @(posedge core_clk) begin
-    if (rd_pop) begin
+    if (rd_pop && llr_stream_on !== 1'b1) begin
+      withdrawn_pops++;
+    end
+    else if (rd_pop) begin
       if (rd_cut) begin
         markers++;
         if (rd_data != '0)
@@ -418,8 +437,8 @@ module tb_kbd_ingress_fifo;
 
     $display("accepted %0d, delivered %0d, markers %0d, ingress resets %0d, flushes %0d",
              accepted, delivered, markers, ingress_resets, flushes);
-    $display("units' resets %0d, ingress edges checked from a units' reset to the alignment %0d",
-             units_resets, held_edges);
+    $display("units' resets %0d, ingress edges checked from a units' reset to the alignment %0d, pops while withdrawn %0d",
+             units_resets, held_edges, withdrawn_pops);
     if (units_resets == 0 || held_edges == 0)
       fail("no units' reset seen");
     $display("first accepted beat after the synchronised ingress reset ends: %0.1f to %0.1f ns",
