@@ -6,7 +6,8 @@ reading of the plan added the reset and framing cases that follow them. The sign
 report on the first routed layout gave row 18, which changed the reset scheme, and a review of the
 changed reset chapter by a reviewer who had only the requirements and that chapter gave rows 19
 to 26. Rows 27 and 28 come from a reading of the first routed layout's records. Rows 29 to 32
-come from a review of the compact derivative's plan for its budgets. Each row gives the failing case as it was shown,
+come from a review of the compact derivative's plan for its budgets. Rows 33 to 35 come from
+checks of the release 1.0 RTL at its ports and in its constraints. Each row gives the failing case as it was shown,
 its severity, what the design does about it, and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``) in the top-level testbench ``tb/kbd_slice_tb.sv``.
 A run that does not exist yet is marked as such.
@@ -159,9 +160,9 @@ A run that does not exist yet is marked as such.
        (unit enables, context pointers, an SRAM write enable, the flush request) holds a mix of
        reset and running bits for a cycle, and a flop can go metastable.
      - high
-     - The core reset is asserted and released through its synchroniser alone and starts at its
-       output edge. ``m_axis_tvalid`` is ANDed with the synchronised reset, with no path from the
-       port. The fan-out meets the period without a registered tree.
+     - The core reset is asserted and released through its synchroniser alone, with no path from
+       the port past the synchroniser's first flop. The fan-out meets the period without a
+       registered tree.
      - Sign-off ``crossings`` on the routed netlist; bench ``+test=reset_core``; four-state reset
        simulation (``make reset-sim``)
    * - 19
@@ -282,3 +283,32 @@ A run that does not exist yet is marked as such.
        synthesis on, and detailed routing starts only with +5 ps of setup at global routing.
      - Slack at placement, global routing and routed in ``runs/2026-12-22-compact.rst``;
        sign-off ``slack`` of ``kbd_slice_compact``
+   * - 33
+     - After a core reset, ``s_axis_tready`` stayed high for up to 10.8 ns after the core's units
+       had entered reset: 36 beats over 12 resets were accepted while the logic behind the port
+       was in reset, because the units entered reset at their synchroniser's edge and the ingress
+       side learned of it one core edge and two ingress edges later.
+     - high
+     - The synchronised port reset raises the flush request, stops the FIFO reads and withdraws
+       the LLR stream at once. The units enter reset at the edge at which the core sees the flush
+       acknowledge, which the ingress side raises after lowering ``s_axis_tready``.
+     - Unit test ``tests/unit/tb_kbd_ingress_fifo.sv`` (``s_axis_tready`` low at every ingress
+       edge from the units' reset to the pointer alignment, eight seeds and a four-state run);
+       bench ``+test=reset_core``
+   * - 34
+     - At a core reset with a group's last beat on offer, ``m_axis_tuser`` and ``m_axis_tlast``
+       stayed high for the cycle after ``m_axis_tvalid`` fell, because only ``m_axis_tvalid`` was
+       gated and the egress register cleared one edge later.
+     - medium
+     - ``m_axis_tvalid``, ``m_axis_tuser`` and ``m_axis_tlast`` take the same gate, low whenever
+       the stream is withdrawn.
+     - ``make stream-check`` (a checker bound into the slice under the bench's ``reset_core`` and
+       ``reset_ingress``) and ``make stream-check-bad``
+   * - 35
+     - The written reasons of the reset port exceptions were false: the functional one said the
+       resets assert asynchronously, and the shift one rested on a direct gate of
+       ``m_axis_tvalid`` by the core reset.
+     - low
+     - Both reasons state that a reset port reaches nothing but the data input of its
+       synchroniser's first flop, which takes its scan input in shift. The bounds are unchanged.
+     - Sign-off ``exceptions`` and ``slack`` in both modes

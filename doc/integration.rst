@@ -75,16 +75,20 @@ Resets
 
 Both resets are active low. Each is asserted and released only through a two-flop synchroniser
 of its own clock, so a raw reset port reaches nothing but the first flop of its synchroniser, and
-a reset needs its clock running to take effect. A reset starts at the second edge of its clock
-after the port falls and ends at the second edge after it rises.
+a reset needs its clock running to take effect. Each synchronised reset asserts at the second
+edge of its clock after the port falls and releases at the second edge after it rises.
 
 At power-up the top must:
 
 * start both clocks,
 * assert both resets, with ``core_rst_n`` falling at least 4 ``ingress_clk`` cycles before
   ``ingress_rst_n`` rises, so that the first flush defines the FIFO pointers,
-* release both and send a configuration beat before the first group. The first beat is accepted
-  about 55 ns after ``core_rst_n`` rises.
+* release both and send a configuration beat before the first group.
+
+The ingress reset also raises a cut, which the core serves after the first flush, so the first
+beat is accepted at the later of 83 to 89 ns after ``core_rst_n`` rises and 69 to 74 ns after
+``ingress_rst_n`` rises. "KBD slice specification", section "Ingress, buffers and clock gating",
+derives both ranges.
 
 Either reset may later be asserted alone at any time, also in mid-traffic. Both clocks must run
 until it completes, because the two reset handshakes cross between the domains.
@@ -96,20 +100,24 @@ Shortest pulse          3 ``ingress_clk`` cycles               16 ``core_clk`` c
 ``s_axis_tready``       low from the start of the reset until  low from at most 4 ``ingress_clk``
                         the core has taken the cut marker      cycles after the port falls until
                                                                the FIFO pointers are aligned
-Beats already accepted  kept, and the group in progress ends   discarded, with those accepted
-                        short with a closing beat              while ``core_rst_n`` is low
-``m_axis_*``            unaffected                             ``m_axis_tvalid`` low from the edge
-                                                               at which the reset starts, slot
-                                                               numbering restarts at 0
+Beats already accepted  kept, and the group in progress ends   discarded, with every beat
+                        short with a closing beat              accepted until ``s_axis_tready``
+                                                               falls
+``m_axis_*``            unaffected                             withdrawn from the third
+                                                               ``core_clk`` edge after the port
+                                                               falls until the core's units leave
+                                                               reset, slot numbering restarts at 0
 First accepted beat     at least 6 ``ingress_clk`` edges       55 to 61 ns after ``core_rst_n``
                         after the reset ends (empty FIFO)      rises, by the clocks' phase
 ======================  =====================================  ===================================
 
-A beat on ``m_axis_*`` transferred at the edge at which the core reset starts, or before it,
-counts as delivered. ``core_rst_n`` is also the reset of the ``m_axis`` interface: a beat that is
-offered and not yet taken when the reset starts is withdrawn, so the decoder's receive side must
-be reset with it. After either reset the source sends a configuration beat, after the reset port
-has risen, before its next group.
+A beat on ``m_axis_*`` transferred at the second ``core_clk`` edge after ``core_rst_n`` falls, or
+before it, counts as delivered. ``core_rst_n`` is also the reset of the ``m_axis`` interface: a
+beat that is offered and not yet taken at that edge is withdrawn, so the decoder's receive side
+must be reset with it. The core's units enter reset only when the ingress side acknowledges the
+flush, after ``s_axis_tready`` has fallen, and leave it no sooner than the port reset ends. While
+``ingress_rst_n`` is held low they wait for it. After either reset the source sends a
+configuration beat, after the reset port has risen, before its next group.
 
 A slice held in core reset keeps every unit clock running, so an idle slice is parked by idling
 its stream, never by holding its reset.
@@ -202,9 +210,12 @@ The block has 36 scan chains, each on one clock. Chains 0 to 33 run on ``core_cl
 flops each, 25,174 in all) and chains 34 and 35 on ``ingress_clk`` (534 and 535). Chain k goes
 from ``scan_in[k]`` to ``scan_out[k]``.
 
-In shift mode both clock ports run at 100 MHz, ``scan_en`` is high and both resets are held
-inactive. ``scan_en`` also opens every clock gate through its test-enable pin, so every flop
-shifts. In functional mode ``scan_en`` must be held low.
+In shift mode both clock ports run at 100 MHz and ``scan_en`` is high. ``scan_en`` also opens
+every clock gate through its test-enable pin, so every flop shifts and takes its scan input. A
+reset port reaches nothing but the functional data input of its synchroniser's first flop, so it
+carries no path that a shift uses. The shift timing is analysed with both resets at their inactive
+level, and the tester holds them high through a shift. In functional mode ``scan_en`` must be held
+low.
 
 Each flop feeds the next one's scan input from its ``QN`` output, so the data inverts at every
 stage. The flow's scan chain report lists each chain's length and end flops. All 36 chains shift

@@ -23,10 +23,11 @@ Port               Dir    Width      Clock         Meaning
 ``s_axis_tready``  out    1          ingress_clk   slice takes the beat, driven from flops
 ``core_clk``       in     1                        core clock, 850 MHz
 ``core_rst_n``     in     1          async         core reset, active low
-``m_axis_tdata``   out    128        core_clk      LLRs of one vector, or zero
+``m_axis_tdata``   out    128        core_clk      LLRs of one vector, or zero, any value while
+                                                   ``m_axis_tvalid`` is low
 ``m_axis_tuser``   out    11         core_clk      group tag and status flags
 ``m_axis_tlast``   out    1          core_clk      last beat of a group
-``m_axis_tvalid``  out    1          core_clk      slice has a beat, low from the start of a core reset
+``m_axis_tvalid``  out    1          core_clk      slice has a beat, withdrawn in a core reset
 ``m_axis_tready``  in     1          core_clk      decoder takes the beat
 ``scan_en``        in     1                        scan shift enable, low in functional mode
 ``scan_in``        in     36                       scan chain inputs (0 to 33 core, 34 and 35 ingress)
@@ -178,7 +179,8 @@ Resets
 
 Each reset may be asserted alone at any time, also in mid-traffic. Neither reset needs the other,
 but both clocks must run while a reset completes, because the two handshakes cross between the
-domains. After either reset the source must send a configuration beat before its next group.
+domains. Otherwise either clock may stop, and the slice carries on when it runs again. After
+either reset the source must send a configuration beat before its next group.
 
 ======================  ====================================  ====================================
 Item                    Ingress reset alone                   Core reset alone
@@ -189,33 +191,48 @@ Shortest legal pulse    3 ``ingress_clk`` cycles              16 ``core_clk`` cy
                         the core has taken the cut marker     ``ingress_clk`` cycles after
                                                               ``core_rst_n`` falls) until the
                                                               pointers are aligned
-Beats already accepted  Kept and processed. The group in      Discarded, together with beats
-                        progress is closed at the last        accepted before the ingress side saw
-                        accepted beat                         the request
-``m_axis_*``            Unaffected                            ``m_axis_tvalid`` low from the edge at
-                                                              which the core reset starts. Slot
+Beats already accepted  Kept and processed. The group in      Discarded, together with every beat
+                        progress is closed at the last        accepted until ``s_axis_tready``
+                        accepted beat                         falls
+``m_axis_*``            Unaffected                            Withdrawn from the third
+                                                              ``core_clk`` edge after
+                                                              ``core_rst_n`` falls until the
+                                                              core's units leave reset. Slot
                                                               numbering restarts at 0
 First accepted beat     At least 6 ``ingress_clk`` edges      55 to 61 ns after ``core_rst_n``
                         after the synchronised reset ends     rises, by the clocks' phase, once
                         with an empty FIFO, later while the   the handshake completes
-                        core drains beats ahead of the marker
+                        core drains beats ahead of the
+                        marker
 ======================  ====================================  ====================================
 
 Each reset is asserted and released through a two-flop synchroniser of its own clock, so a reset
 needs its clock running to take effect. A raw reset edge may be taken one clock edge late, and a
 pulse shorter than one cycle may be missed, which is the same as no reset. Shorter pulses than
 the table's are not allowed. With 16 core cycles the ingress side has lowered ``s_axis_tready``
-before ``core_rst_n`` rises, and a beat accepted while ``core_rst_n`` is low is discarded. The
-source sends its configuration beat after the reset port rises, for either reset.
+before ``core_rst_n`` rises, so no beat that the source offers after the rise is lost. The source
+sends its configuration beat after the reset port rises, for either reset.
 
-The core reset starts at the edge at which the synchronised reset asserts, which is the second
-``core_clk`` edge after ``core_rst_n`` falls, and ends at the second edge after ``core_rst_n``
-rises. A beat on ``m_axis_*`` transferred at the edge at which the reset starts, or before it, is
-complete and counts as delivered. From that edge ``m_axis_tvalid`` is low until the egress has a
-beat again after the reset, so no beat is transferred at the third edge after ``core_rst_n`` falls
-or later while the reset lasts. ``core_rst_n`` is also the reset of the ``m_axis`` interface: a
-beat offered and not yet taken when the reset starts is withdrawn, its group gets no closing beat,
-and the decoder's receive side must be reset with ``core_rst_n``.
+A core reset acts on the ports first and on the core's units after the ingress side has stopped.
+The synchronised reset asserts at the second ``core_clk`` edge after ``core_rst_n`` falls. From
+that edge the LLR stream is withdrawn, with ``m_axis_tvalid``, ``m_axis_tuser`` and
+``m_axis_tlast`` low, so no beat moves at the third edge after ``core_rst_n`` falls or later. A
+beat transferred at the second edge or before is complete and counts as delivered. With beats
+waiting and the decoder ready, exactly two beats move, at the first and second edges after the
+fall. At the third edge the core requests a flush of the ingress FIFO and stops reading it. The
+ingress side lowers ``s_axis_tready``, clears its write pointer and then acknowledges. Beats
+accepted before ``s_axis_tready`` falls are in flight and are discarded by the flush.
+
+The core's units keep running until the core sees the acknowledge, and enter reset together at
+that edge. They stay in reset for at least three edges and until the synchronised reset ends, at
+the second edge after ``core_rst_n`` rises, and the stream stays withdrawn until they leave
+reset. The acknowledge comes from the ingress side, so while ``ingress_rst_n`` is held low the
+units wait for the end of the ingress reset. After the units have left reset the flush ends, and
+the ingress side raises ``s_axis_tready`` again at the time that the table gives.
+
+``core_rst_n`` is also the reset of the ``m_axis`` interface: a beat offered and not yet taken
+when the stream is withdrawn is lost, its group gets no closing beat, and the decoder's receive
+side must be reset with ``core_rst_n``.
 
 A slice held in core reset keeps every unit clock running, so an idle slice is parked by
 idling its stream, never by holding its reset.

@@ -10,7 +10,7 @@ max-log LLRs of 5 bits to the LDPC decoder on a second 128-bit stream at the cor
 
 The block is laid out flat on ASAP7 with eight SRAM macros and about 50,000 placed standard
 cells. Ports, packet formats and the behaviour seen at the ports are given in the interface
-specification (``doc/interface.rst``). This document gives the architecture, the arithmetic,
+specification, "KBD slice interface". This document gives the architecture, the arithmetic,
 the timing and the floorplan that the RTL and the flow implement.
 
 Names

@@ -38,7 +38,7 @@ Signal                 Direction        Use
 =====================  ===============  ===================================================
 ``write_gray[3:0]``    ingress to core  write pointer
 ``read_gray[3:0]``     core to ingress  read pointer
-``flush_request``      core to ingress  core reset handshake, set by the core reset
+``flush_request``      core to ingress  core reset handshake, set by the port reset
 ``flush_ack``          ingress to core  write pointer frozen and cleared
 ``cut_request``        ingress to core  ingress reset handshake, set by the ingress reset
 ``cut_ack``            core to ingress  cut marker taken
@@ -56,35 +56,57 @@ Both resets come through ``kbd_reset_sync``, two plain flops that sample the raw
 domain uses ``rst_n_sync`` alone for assertion and release. A raw reset port therefore reaches
 nothing but the first flop of its synchroniser: no surviving flop, no write enable, no clock gate
 and no output port. A reset edge close to a clock edge cannot set some bits of a pointer, an enable
-or a state register and not others. Each reset starts at the edge at which its ``rst_n_sync``
-falls, which is the second edge of its clock after the raw reset falls, and it ends at the edge at
-which ``rst_n_sync`` rises again.
+or a state register and not others. Each ``rst_n_sync`` falls at the second edge of its clock after
+the raw reset falls and rises at the second edge after it rises.
 
-The core reset leaves ``kbd_reset_sync`` as one flop output and reaches, in the same cycle
-through a buffer tree, the synchronous reset of about 730 control flops (valid flags, pointers,
-state machines, counters and the unit enable flops) and ``m_axis_tvalid``. Data registers have no
-reset, and a valid flag qualifies each of them. The tree is an ordinary ``core_clk`` path and
-meets the period at SS with room to spare, so no registered distribution tree is needed and the
-reset adds no latency beyond the synchroniser's two edges. ``m_axis_tvalid`` is the egress valid
-flop ANDed with ``rst_n_sync``, so it falls at the edge at which the reset starts, one edge before
-the egress valid flop clears. That AND gate drives the output port, so its path from
-``rst_n_sync`` is timed against the 470 ps output budget of ``m_axis_*``, not the full period.
+On the ingress side ``rst_n_sync`` is the reset itself. On the core side it is the port reset,
+and the core's units are reset later by ``core_reset``, a flop of the FIFO's read side, so that
+they never enter reset while the ingress side can still take a beat. The order is:
+
+1. From the edge at which ``rst_n_sync`` falls, the LLR stream is withdrawn and the read side
+   loads nothing into its head register. ``m_axis_tvalid``, ``m_axis_tuser`` and
+   ``m_axis_tlast`` are the egress flops ANDed with ``llr_stream_on``, which is ``rst_n_sync``
+   ANDed with a stream flop that the port reset clears.
+2. At the next edge the core raises ``flush_request``, but only while ``flush_ack_sync`` is low.
+3. The units keep running until the core sees ``flush_ack_sync`` with the request high, and
+   ``core_reset`` rises at that edge. The ingress side raises the acknowledge only after it has
+   lowered ``s_axis_tready`` and cleared its write pointer.
+4. ``core_reset`` stays high for at least four edges, counted by a 2-bit hold count, and until
+   ``rst_n_sync`` has risen. The unit clock gates open one cycle after it rises, so every unit
+   sees at least three reset edges. The stream flop is set again at the edge at which
+   ``core_reset`` falls, and the egress holds no beat by then.
+5. The flush ends as described under "Core reset alone" below.
+
+``core_reset`` leaves the FIFO as one flop output and reaches, in the same cycle through a buffer
+tree, the synchronous reset of about 730 control flops (valid flags, pointers, state machines,
+counters and the unit enable flops). Data registers have no reset, and a valid flag qualifies each
+of them. The tree is an ordinary ``core_clk`` path and meets the period at SS with room to spare,
+so no registered distribution tree is needed. The flops that order the reset (the read side's
+state, ``flush_request``, the blanking count and the stream flop) are reset by ``rst_n_sync``
+itself, and so are the core's cut flops (``cut_pending`` and ``cut_ack``), which the ingress side
+would otherwise read before the units' reset has defined them. The three AND gates of the stream drive the output ports, so their paths from
+``rst_n_sync`` and the stream flop are timed against the 470 ps output budget of ``m_axis_*``, not
+the full period.
 
 No flop has a reset of its own beyond these tables. The core reset is synchronous everywhere,
-and every unit clock gate is held open while it is asserted. A slice held in core reset is
+and every unit clock gate is held open while ``core_reset`` is high. A slice held in core reset is
 therefore clocked in full, so the baseband parks an idle slice by idling its stream, never by
 holding its reset.
 
 =========================  ==================================  ==================================
 Item                       Ingress reset alone                 Core reset alone
 =========================  ==================================  ==================================
-Clears                     ready flop, flush handshake state   every core control flop: read
-                           and acknowledge                     pointer (to 0), head register, cut
-                                                               state, parser, H buffer,
-                                                               descriptors, slot counter, staging
-                                                               pointers, write registers, commit
-                                                               count and all other units
-Sets                       cut request                         flush request
+Clears                     ready flop, flush handshake state   with ``core_reset``, every core
+                           and acknowledge                     control flop: read pointer (to 0),
+                                                               head register, cut state, parser,
+                                                               H buffer, descriptors, slot
+                                                               counter, staging pointers, write
+                                                               registers, commit count and all
+                                                               other units
+Sets                       cut request                         flush request, with ``rst_n_sync``
+Withdraws                  nothing                             the LLR stream, from the edge at
+                                                               which ``rst_n_sync`` falls until
+                                                               ``core_reset`` falls
 Keeps                      write pointer, storage, read        macro contents, FIFO storage and
                            pointer synchronizer                the whole ingress side
 Shortest legal pulse       3 ingress cycles                    16 core cycles
@@ -96,13 +118,13 @@ A raw reset edge that falls in a synchroniser flop's setup and hold window may b
 edge or the next, so one edge of every pulse counts as lost. An ingress pulse of three cycles is
 then always caught, and the synchronised reset asserts before the raw one rises, so the cut comes
 before any beat that the source offers after ``ingress_rst_n`` rises. A core pulse of 16 cycles
-(18.8 ns) holds ``core_reset`` for at least 15 edges, and the ingress side sees the flush request
-(at most 3 core cycles and 3 ingress cycles after the fall, 15.7 ns) and lowers
-``s_axis_tready`` before ``core_rst_n`` rises. A beat accepted while ``core_rst_n`` is low is
-discarded with the flush, so the source sends its configuration beat after ``core_rst_n`` rises.
-Shorter pulses are not allowed. A pulse shorter than one cycle may be missed, and that is the same
-as no reset, because nothing else samples the raw reset. Since the assertion is synchronous, a
-reset needs its clock running to take effect.
+(18.8 ns) holds ``rst_n_sync`` low for at least 15 edges, and the ingress side sees the flush
+request (at most 3 core cycles and 3 ingress cycles after the fall, 15.7 ns) and lowers
+``s_axis_tready`` before ``core_rst_n`` rises. No beat that the source offers after the rise is
+lost, so the source sends its configuration beat after ``core_rst_n`` rises. Shorter pulses are
+not allowed. A pulse shorter than one cycle may be missed, and that is the same as no reset,
+because nothing else samples the raw reset. Since the assertion is synchronous, a reset needs its
+clock running to take effect.
 
 **Ingress reset alone.** From the edge at which ``rst_n_sync`` falls, ``s_axis_tready`` is low
 and the write pointer cannot move. One edge later the ingress side raises ``cut_request``. The
@@ -119,18 +141,29 @@ The beats accepted before the reset stay in the FIFO and the core reads them in 
 marker. On popping the marker the parser closes the group in progress, which then ends short with
 a closing beat, also when its last accepted vector has already left.
 
-**Core reset alone.** The reset sets ``flush_request``, which stays high after the reset until the
-handshake completes, however short the reset. At the edge where the ingress side sees the request
-it lowers ``s_axis_tready`` and clears its write pointer to 0, discarding every entry. One cycle
-later it raises ``flush_ack``. The core, whose read pointer the reset cleared, sets the read
-pointer to the synchronised write pointer (0) and drops the request. The ingress side drops the
+**Core reset alone.** The port reset sets ``flush_request``, which stays high after the reset
+until the handshake completes, however short the reset. At the edge where the ingress side sees
+the request it lowers ``s_axis_tready`` and clears its write pointer to 0, discarding every entry.
+One cycle later it raises ``flush_ack``, and the core's units enter reset when the core sees it.
+Once the units have left reset and the blanking count has run out, the core sets the read pointer
+to the synchronised write pointer (0) and drops the request. The ingress side drops the
 acknowledge and raises ``s_axis_tready`` only when it sees the request low, so ``s_axis_tready``
-stays low from the ingress side's sight of the reset until the pointers are aligned, and no beat
-accepted after that point is lost. The core reads nothing until it sees the acknowledge fall.
+stays low from the ingress side's sight of the request until the pointers are aligned, and no
+beat accepted after that point is lost. The core reads nothing from the fall of ``rst_n_sync``
+until it sees the acknowledge fall.
 
-Beats accepted before the ingress side sees the request are discarded: those not yet read when the
-reset asserted, and those accepted in the at most 4 ingress cycles that the request takes to
-arrive. The parser then discards up to the next configuration beat.
+Every beat accepted before ``s_axis_tready`` falls is in flight and is lost: the entries not yet
+read when ``rst_n_sync`` fell, those accepted in the at most 4 ingress cycles that the request
+takes to arrive, which the flush discards, and the beats already in the head register and the
+units, which their reset clears. The parser then discards up to the next configuration beat.
+
+The request rises only while ``flush_ack_sync`` is low, so an acknowledge that the core sees after
+raising the request answers that request. A port reset that comes after a previous flush has
+dropped its request, but before that flush's acknowledge has fallen, raises the request only when
+the old acknowledge is gone, and the units enter reset on the new one. An ingress reset during a
+core reset clears the acknowledge, and ``core_reset`` follows it, so the units leave reset until
+the ingress side acknowledges the request again. They are idle then, with the stream withdrawn and
+no FIFO read.
 
 The core takes a cut position only in its run state, after the flush handshake has completed,
 and it serves ``cut_request`` as a level. A cut that was pending when a core reset started, or
@@ -143,19 +176,47 @@ synchronised reset ends at the second ``core_clk`` edge after the rise, the blan
 ``flush_request`` take 32 more, so the request falls 38.8 to 40.0 ns after the rise. The ingress
 side sees it after two of its edges (4.1 to 8.1 ns), returns to idle and raises the ready flop at
 the next two, and accepts the beat at the edge after that, 16.3 to 20.3 ns after the request fell.
+The units leave reset before the blanking ends, because the acknowledge reaches the core at most
+30 ns after ``core_rst_n`` falls and the hold count adds four edges, while the blanking of a
+16-cycle pulse ends no sooner than 57 ns after the fall.
 
-The core ignores the acknowledge for 31 cycles after its reset ends. A core reset that starts
-just after a previous flush has dropped its request could otherwise see that flush's acknowledge
-before it has fallen. The ingress side cannot take a beat until two cycles after it drops the
-acknowledge, so the stale acknowledge would pair with a write pointer that has not moved. The
-blanking covers the case where a metastable sample reorders the two by one core cycle, which the
-RTL bench cannot reach.
+The blanking count (31 cycles from the rise of ``rst_n_sync``) sets this first-beat time and has
+no part in the order of the handshake, which the rule on raising the request keeps.
 
 **Power-up.** Both resets are asserted with both clocks running, and ``core_rst_n`` falls at least
 4 ingress cycles before ``ingress_rst_n`` rises. The write pointer has no reset, so it is unknown
-until the first flush clears it. The ingress reset defines the flush handshake state, the core
-reset starts the flush, and the flush then defines both pointers. A four-state run of the FIFO
-bench checks that ``s_axis_tready``, ``rd_valid`` and both pointers are known after power-up.
+until the first flush clears it. The ingress reset defines the flush handshake state, the core's
+port reset raises the request, and the flush then defines both pointers. The acknowledge comes only
+after the ingress reset ends, so the core's units are reset after ``ingress_rst_n`` rises and run
+from their power-up state until then, with the stream withdrawn and no FIFO read. A four-state run
+of the FIFO bench checks that ``s_axis_tready``, ``rd_valid`` and both pointers are known after
+power-up.
+
+The ingress reset also raises a cut, which the core serves after the first flush, so the first
+beat after power-up waits for both handshakes. When ``ingress_rst_n`` rises first, the request
+falls 38.8 to 40.0 ns after ``core_rst_n`` rises, as after a core reset alone. Counting ingress
+edges from that fall:
+
+* the ingress side drops ``flush_ack`` at the third edge,
+* the core reaches its run state at its third edge after that, takes the cut position at the
+  fourth and loads the marker and raises ``cut_ack`` at the fifth (4.7 to 5.9 ns), between the
+  fourth and fifth ingress edges,
+* the ingress side sees ``cut_ack`` at the sixth edge and drops ``cut_request`` at the seventh,
+* the core drops ``cut_ack`` at its third edge after that (2.4 to 3.5 ns), before the eighth,
+* the ingress side sees it at the ninth edge, returns to idle at the tenth, raises the ready flop
+  at the eleventh and accepts the beat at the twelfth.
+
+The beat therefore comes 44.8 to 48.8 ns after the request falls, 83.6 to 88.8 ns after
+``core_rst_n`` rises. When ``ingress_rst_n`` rises later, the ingress side sees the request at its
+third edge after the rise and raises the acknowledge at the fourth. The core sees it after its two
+synchroniser edges, holds the units in reset from the third edge for four edges and drops the
+request at the eighth, 8.2 to 9.4 ns after the acknowledge rose and so between the sixth and
+seventh ingress edges. The same twelve edges from there put the beat at the 18th ingress edge
+after the rise, 69.2 to 73.2 ns after ``ingress_rst_n`` rises. In between, the later of the two
+applies.
+
+The port reset clears the core's cut flops at once, so the ingress side's cut always waits for
+the core's marker after the flush, and the ranges above hold for every power-up state.
 
 Parser and H buffer
 ~~~~~~~~~~~~~~~~~~~
@@ -314,5 +375,5 @@ Faults put in, each caught by its bench: ``s_axis_tready`` left high during the 
 synchronised reset left out of ``s_axis_tready``, the flush clear of the write pointer left out
 (caught only by the four-state run), the parser starting in CHANNEL after reset, no truncation
 flag on a short group, a cut marker ignored in mid-group, writes given priority over reads in
-staging and in the context store. Removing the acknowledge blanking was not caught, for the
-reason given under Resets.
+staging and in the context store. The blanking count sets only the time of the first beat after
+a core reset, which the top-level testbench checks.

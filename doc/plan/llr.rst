@@ -185,12 +185,13 @@ The port follows AXI4-Stream. ``m_axis_tvalid`` stays high and the beat stays un
 is taken, and every beat leaves exactly once, in the order it arrived. ``credit_count`` rises by
 one in the cycle after each handshake and never falls, and the search reads it as a level.
 
-The ``m_axis_*`` outputs come straight from the output register's flops (470 ps output delay,
-about 600 ps from flop to pin at the east edge). ``m_axis_tready`` arrives 590 ps into the cycle,
-which leaves about 500 ps for one OR gate and a buffer tree to the 133 enables of the output
-register and the next-state muxes of the read pointer, the count and ``m_axis_tvalid``. We write
-those next-state values as two precomputed choices with ``m_axis_tready`` as the last select, so
-the cone from the pin stays at one gate plus the tree. The handshake copy is the only other load.
+The ``m_axis_*`` outputs come from the output register's flops, ``tvalid``, ``tuser`` and ``tlast``
+through one AND gate at the top (470 ps output delay, about 600 ps from flop to pin at the east
+edge). ``m_axis_tready`` arrives 590 ps into the cycle, which leaves about 500 ps for one OR gate
+and a buffer tree to the 133 enables of the output register and the next-state muxes of the read
+pointer, the count and ``m_axis_tvalid``. We write those next-state values as two precomputed
+choices with ``m_axis_tready`` as the last select, so the cone from the pin stays at one gate plus
+the tree. The handshake copy is the only other load.
 
 Credit loop and egress depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,9 +231,9 @@ cycle ahead, so the egress clock passes every edge at which ``out_valid`` is hig
 ``m_axis_tvalid`` leaves a flop without ``clock_on``. It is safe because the enable of the cycle
 in which it rises comes from the beat being in the LLR unit or the FIFO one cycle earlier, and in
 every later cycle from ``m_axis_tvalid`` itself, so the egress clock passes every edge at which
-the decoder can take a beat. The top ANDs ``m_axis_tvalid`` with the synchronised core reset, so
-no beat is offered from the edge at which the core reset starts, one edge before the synchronous
-reset clears the egress valid flop.
+the decoder can take a beat. The top ANDs ``m_axis_tvalid``, ``m_axis_tuser`` and ``m_axis_tlast``
+with ``llr_stream_on`` from the ingress FIFO, so no beat is offered from the edge at which the
+synchronised core reset asserts until the units have left their reset.
 
 Both units use the synchronous core reset. It clears every valid flag, the pointers, the count,
 ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``, the handshake copy and ``credit_count``.

@@ -167,8 +167,10 @@ RTL freeze
 The RTL was first frozen at commit ``f5a5c9d``. From there on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit message. One such change followed: the
 sign-off crossing report showed the raw core reset reaching 729 flops, and the core reset is now
-asserted through its synchroniser alone (design review, row 18). The RTL is frozen again at commit
-``31d622e``, with the outline unchanged. The outline was fixed as a target from the netlist of
+asserted through its synchroniser alone (design review, row 18). A second followed from checks at
+the ports: the core's units now enter reset only after the ingress side has stopped taking beats,
+and ``m_axis_tuser`` and ``m_axis_tlast`` fall with ``m_axis_tvalid`` (design review, rows 33 and
+34). The RTL is frozen again at commit ``e50a10d``, with the outline unchanged. The outline was fixed as a target from the netlist of
 the first freeze:
 
 =======================================  ============================================

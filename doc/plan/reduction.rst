@@ -160,9 +160,10 @@ W(r, c) = h(r, c) << 2 for c < 4, G = I and T = I. Row operations act on all eig
 so G H' T = R holds through the whole reduction. Indices below count from 0, so layer i of the
 context is index i - 1.
 
-**Scaling.** W(r, c) = rnd(S(c) W(r, c), 13) for every entry, with S(c) the scale constant of
-the code in ``h_mod[2c +: 2]``. Every constellation point of the stream then has odd integer
-coordinates, so y = H' x with x the unnormalised 3GPP symbols.
+**Scaling.** W(r, c) = rnd(S(c) W(r, c), 13) for every entry of columns 0 to 3 (G = I is not
+scaled), with S(c) the scale constant of the code in ``h_mod[2c +: 2]``. Every constellation
+point of the stream then has odd integer coordinates, so y = H' x with x the unnormalised 3GPP
+symbols.
 
 **Sorted QR.** For i = 0 to 3:
 
@@ -198,7 +199,8 @@ real and not negative.
    to +31, the reduction stops (T bound). If mu = 0 nothing happens. Otherwise
    T(:, k) = T(:, k) - mu T(:, l) is formed for all four rows, and if any part is outside -7 to
    +7 the reduction stops (T bound) with none of the step written. Else T(:, k) is written and
-   R(j, k) = sat(rnd(-mu R(j, l), 13) + R(j, k)) for rows j = 0 to l.
+   R(j, k) = sat(rnd(-mu R(j, l), 13) + R(j, k)) for rows j = 0 to l, with mu entered as the
+   word mu 2^13, so that R(j, k) = sat(R(j, k) - mu R(j, l)).
 2. Lovasz test. The CORDIC vectors (R(k,k), Re R(k-1,k), Im R(k-1,k)), with R(k-1,k) as it is
    after step 1 for l = k-1. The columns are swapped when the norm is below
    D = rnd(LOVASZ_GAIN R(k-1,k-1), 13), which is the test delta R(k-1,k-1)^2 > abs(R(k-1,k))^2 +
