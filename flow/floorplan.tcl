@@ -1,10 +1,23 @@
 source $::env(PROJECT_ROOT)/flow/scan_swap.tcl
 
 # OUTLINE
-# The flow's utilization method shapes the core and snaps it to rows afterwards. The die is
-# sized here instead, from the scan netlist and the macros, so that the outline itself has the
-# aspect ratio and the core holds whole rows and sites: CORE_UTILIZATION of the core, a die
-# CORE_ASPECT_RATIO times as tall as it is wide, and CORE_MARGIN between die and core.
+# The outline was fixed at the RTL freeze, from the netlist of the first freeze: 53% of the core
+# with the macros counted, a die 1.6 times as wide as it is tall, and CORE_MARGIN between die and
+# core, on whole rows and sites. That gives 684 rows of 5,524 sites and a die of 302.4 x 189.0 um
+# (57,154 um2). A later netlist is laid out in the same outline, and its share is printed.
+set row_height 0.270
+set site_width 0.054
+set core_rows 684
+set core_sites 5524
+set margin $::env(CORE_MARGIN)
+set margin_x [expr {ceil($margin / $site_width - 1e-6) * $site_width}]
+set margin_y [expr {ceil($margin / $row_height - 1e-6) * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+
+# CELL AREA
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -18,26 +31,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
-set margin $::env(CORE_MARGIN)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# (aspect * h - 2m) (h - 2m) = core area, for the die height h
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# Whole rows and sites keep the core from snapping away from the target.
-set row_height 0.270
-set site_width 0.054
-set margin_x [expr {ceil($margin / $site_width - 1e-6) * $site_width}]
-set margin_y [expr {ceil($margin / $row_height - 1e-6) * $row_height}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
