@@ -18,19 +18,19 @@ kbd_slice,wire_length_um,788702
 kbd_slice_compact,bench_idle_end_ns,5398.4
 kbd_slice_compact,bench_idle_start_ns,3046.4
 kbd_slice_compact,bench_mvectors_per_s,106.29
-kbd_slice_compact,cell_area_um2,21699.7
+kbd_slice_compact,cell_area_um2,21772.9
 kbd_slice_compact,core_area_um2,46036.3
 kbd_slice_compact,die_area_um2,47925.2
 kbd_slice_compact,excepted_endpoints,572
 kbd_slice_compact,exceptions,13
-kbd_slice_compact,hold_slack_ns,0.007051
+kbd_slice_compact,hold_slack_ns,0.006949
 kbd_slice_compact,max_delays_ns,1.176
 kbd_slice_compact,period_ns,1.176
-kbd_slice_compact,power_mw,66.343
-kbd_slice_compact,setup_slack_ns,0.025113
-kbd_slice_compact,synth_cells,116699
-kbd_slice_compact,timed_endpoints,111418
-kbd_slice_compact,wire_length_um,749020
+kbd_slice_compact,power_mw,66.4957
+kbd_slice_compact,setup_slack_ns,0.018281
+kbd_slice_compact,synth_cells,116933
+kbd_slice_compact,timed_endpoints,111414
+kbd_slice_compact,wire_length_um,747286
 kbd_slice_eco,bench_idle_end_ns,5398.4
 kbd_slice_eco,bench_idle_start_ns,3046.4
 kbd_slice_eco,bench_mvectors_per_s,106.29
