@@ -6,12 +6,12 @@ read without a build. None is edited by hand, except that the sign-off excerpts 
 lock check's line: a clean checkout holds no copy of the locked limits, so there that check is
 not applicable, and ``signoff lock`` in the working checkout passed instead.
 
-* ``frozen_signoff.txt`` and ``eco_signoff.txt``: the check and verdict lines of ``signoff run``
-  on each level, from the runs that the run record "Sign-off of both levels" names.
-* ``compact_signoff.txt``: the check, figure and verdict lines of the compact derivative's
-  recording run (``signoff run signoff/kbd_slice_compact.toml -j 4 --record``), started in the
-  working checkout at ``b01944e`` on the layout that the scripts of ``f54d442`` built, so its
-  lock line is kept.
+* ``frozen_signoff.txt``, ``eco_signoff.txt`` and ``compact_signoff.txt``: the check, figure and
+  verdict lines of each level's recording run (``signoff run signoff/NAME.toml -j 4 --record``) on
+  the layouts of the RTL frozen at ``e50a10d``, written from their logs by ``grep -E '^(signoff
+  |PASS|FAIL|N/A|figures|SIGNOFF)'`` and headed by a line that names the command and commit (run
+  record "Core reset order and the LLR stream gate"). The runs were made in clean clones, so
+  their lock lines are not applicable.
 * ``release_signoff.txt``: the check, figure and verdict lines of the release runs of both
   levels (``signoff run --release``), which compare the locked limits and the recorded figures;
   each run is headed by a line of its own that names the command and commit, and their lock lines
@@ -25,9 +25,11 @@ not applicable, and ``signoff lock`` in the working checkout passed instead.
   "One make release over the three levels"), written from their logs by ``grep -E '^(signoff
   |PASS|FAIL|N/A|figures|SIGNOFF)'``, each headed by a line that names the command, commit and
   start time, and followed by the exit line that the recipe appends to that level's log.
-* ``frozen_timing.txt``, ``frozen_ir.txt``, ``frozen_power.txt`` and their ``eco_`` twins:
-  written by ``make views`` (``flow/views_summary.tcl``), run on the same build after that
-  ``make signoff``. The timing summary comes from the
+* ``frozen_timing.txt``, ``frozen_ir.txt``, ``frozen_power.txt``, their ``eco_`` twins and the
+  ``compact_`` summaries below are of the layouts of release 1.0 and 1.1 (RTL of ``31d622e``), and
+  ``make views`` has not been run on the layouts of ``e50a10d``. The first six were
+  written by ``make views`` (``flow/views_summary.tcl``), run on the build of the ``make
+  signoff`` of release 1.0. The timing summary comes from the
   timer's read-back of each database's netlist, SPEF and plain SDC; the IR and power summaries
   come from that level's sign-off report.
 * ``compact_timing.txt``, ``compact_ir.txt`` and ``compact_power.txt``: the same summaries of the
