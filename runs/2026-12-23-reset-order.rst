@@ -116,5 +116,12 @@ memory peaked at 45.5 GiB of 47 when a third, partial run was added, which was s
 
 The compact derivative's run gave SIGNOFF PASS (27 passed, none open) in 5,800 s, with setup
 +18.3 ps at SS, hold +6.9 ps at FF, 66.50 mW at SS (42.83 mW of it in the macros) and IR drop
-2.40% on VDD. The runs of the frozen and ECO levels were still going when this record was
-written.
+2.40% on VDD. The frozen level's run, at ``4348568`` on the layout in the fixed outline, gave SIGNOFF PASS
+(27 passed, none open) in 6,903 s, with setup +25.0 ps at SS, hold +5.4 ps at FF, 64.46 mW at SS
+(42.84 mW of it in the macros), IR drop 2.44% on VDD and die 57,154 um2. The ECO level's run was
+still going when this record was written.
+
+.. code-block:: text
+
+    SIGNOFF PASS kbd_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kbd_slice_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record

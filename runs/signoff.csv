@@ -2,19 +2,19 @@ name,figure,value
 kbd_slice,bench_idle_end_ns,5398.4
 kbd_slice,bench_idle_start_ns,3046.4
 kbd_slice,bench_mvectors_per_s,106.29
-kbd_slice,cell_area_um2,20836.3
+kbd_slice,cell_area_um2,20914.2
 kbd_slice,core_area_um2,55089.3
 kbd_slice,die_area_um2,57153.6
 kbd_slice,excepted_endpoints,572
 kbd_slice,exceptions,13
-kbd_slice,hold_slack_ns,0.005331
+kbd_slice,hold_slack_ns,0.005376
 kbd_slice,max_delays_ns,1.176
 kbd_slice,period_ns,1.176
-kbd_slice,power_mw,65.0238
-kbd_slice,setup_slack_ns,0.021535
-kbd_slice,synth_cells,116975
+kbd_slice,power_mw,64.4557
+kbd_slice,setup_slack_ns,0.024952
+kbd_slice,synth_cells,118106
 kbd_slice,timed_endpoints,111414
-kbd_slice,wire_length_um,788702
+kbd_slice,wire_length_um,792536
 kbd_slice_compact,bench_idle_end_ns,5398.4
 kbd_slice_compact,bench_idle_start_ns,3046.4
 kbd_slice_compact,bench_mvectors_per_s,106.29
