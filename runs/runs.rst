@@ -112,9 +112,30 @@ TT and FF, on extracted wires. The DRC count is the router's.
      - 0
      - 20,642 (at the floorplan)
      - ``2026-12-22-compact.rst``
+   * - Frozen layout of the RTL of ``e50a10d``, in the outline fixed at the freeze
+     - ``4348568``
+     - GDS, whole sign-off
+     - 118,106 / 130,293 routed
+     - +25.0 / 0
+     - +5.4 (FF)
+     - 4 tracks on 4 gcell edges, none short of tracks
+     - 0
+     - 19,758 (at the floorplan)
+     - ``2026-12-23-reset-order.rst``
+   * - Compact derivative of the RTL of ``e50a10d``
+     - ``5a7b012``
+     - GDS, whole sign-off
+     - 116,933 / 127,333 routed
+     - +18.3 / 0
+     - +6.9 (FF)
+     - 3 tracks on 3 gcell edges, none short of tracks
+     - 0
+     - 20,650 (at the floorplan)
+     - ``2026-12-23-reset-order.rst``
 
 The whole sign-off's figures are in ``signoff.csv``, which ``signoff run --record`` writes.
 Synthesis-only trials are in ``2026-12-21-unit-synthesis.rst`` and ``2026-12-21-k-choice.rst``, and
 the mutation runs in ``2026-12-21-mutants.rst``. The M4 marker beside the staging macros is
 settled in ``2026-12-22-grid-marker.rst``, and the release runs on the current bench, with the
-one ``make release`` over the three levels, are in ``2026-12-22-release.rst``.
+one ``make release`` over the three levels, are in ``2026-12-22-release.rst``. The layouts of the
+RTL of ``e50a10d``, with its core reset order, are in ``2026-12-23-reset-order.rst``.
