@@ -118,10 +118,12 @@ The compact derivative's run gave SIGNOFF PASS (27 passed, none open) in 5,800 s
 +18.3 ps at SS, hold +6.9 ps at FF, 66.50 mW at SS (42.83 mW of it in the macros) and IR drop
 2.40% on VDD. The frozen level's run, at ``4348568`` on the layout in the fixed outline, gave SIGNOFF PASS
 (27 passed, none open) in 6,903 s, with setup +25.0 ps at SS, hold +5.4 ps at FF, 64.46 mW at SS
-(42.84 mW of it in the macros), IR drop 2.44% on VDD and die 57,154 um2. The ECO level's run was
-still going when this record was written.
+(42.84 mW of it in the macros), IR drop 2.44% on VDD and die 57,154 um2. The ECO level's run, at
+``4348568`` on the ECO of that layout, gave SIGNOFF PASS (28 passed, none open) in 5,340 s, with
+setup +11.2 ps at SS, hold +5.8 ps at FF, 65.83 mW at SS and IR drop 2.44% on VDD.
 
 .. code-block:: text
 
     SIGNOFF PASS kbd_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kbd_slice_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS kbd_slice_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record

@@ -122,6 +122,16 @@ TT and FF, on extracted wires. The DRC count is the router's.
      - 0
      - 19,758 (at the floorplan)
      - ``2026-12-23-reset-order.rst``
+   * - ECO through the kit update on that frozen layout
+     - ``4348568``
+     - GDS, whole sign-off
+     - no synthesis / 130,424 routed
+     - +11.2 / 0
+     - +5.8 (FF)
+     - routing kept, 117,412 nets routed again
+     - 0
+     - no synthesis
+     - ``2026-12-23-reset-order.rst``
    * - Compact derivative of the RTL of ``e50a10d``
      - ``5a7b012``
      - GDS, whole sign-off

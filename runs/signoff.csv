@@ -34,16 +34,16 @@ kbd_slice_compact,wire_length_um,747286
 kbd_slice_eco,bench_idle_end_ns,5398.4
 kbd_slice_eco,bench_idle_start_ns,3046.4
 kbd_slice_eco,bench_mvectors_per_s,106.29
-kbd_slice_eco,cell_area_um2,22114.3
+kbd_slice_eco,cell_area_um2,22207.5
 kbd_slice_eco,core_area_um2,55089.3
 kbd_slice_eco,die_area_um2,57153.6
 kbd_slice_eco,excepted_endpoints,572
 kbd_slice_eco,exceptions,13
-kbd_slice_eco,hold_slack_ns,0.006404
+kbd_slice_eco,hold_slack_ns,0.005767
 kbd_slice_eco,max_delays_ns,1.176
 kbd_slice_eco,period_ns,1.176
-kbd_slice_eco,power_mw,66.466
-kbd_slice_eco,setup_slack_ns,0.009667
-kbd_slice_eco,synth_cells,116975
+kbd_slice_eco,power_mw,65.8347
+kbd_slice_eco,setup_slack_ns,0.011186
+kbd_slice_eco,synth_cells,118106
 kbd_slice_eco,timed_endpoints,111414
-kbd_slice_eco,wire_length_um,804968
+kbd_slice_eco,wire_length_um,809085

@@ -6,14 +6,12 @@ read without a build. None is edited by hand, except that the sign-off excerpts 
 lock check's line: a clean checkout holds no copy of the locked limits, so there that check is
 not applicable, and ``signoff lock`` in the working checkout passed instead.
 
-* ``frozen_signoff.txt`` and ``compact_signoff.txt``: the check, figure and verdict lines of each
-  level's recording run (``signoff run signoff/NAME.toml -j 4 --record``) on
+* ``frozen_signoff.txt``, ``eco_signoff.txt`` and ``compact_signoff.txt``: the check, figure and
+  verdict lines of each level's recording run (``signoff run signoff/NAME.toml -j 4 --record``) on
   the layouts of the RTL frozen at ``e50a10d``, written from their logs by ``grep -E '^(signoff
   |PASS|FAIL|N/A|figures|SIGNOFF)'`` and headed by a line that names the command and commit (run
   record "Core reset order and the LLR stream gate"). The runs were made in clean clones, so
   their lock lines are not applicable.
-* ``eco_signoff.txt``: the check and verdict lines of the ECO level's recording run of release
-  1.0, from the run record "Sign-off of both levels".
 * ``release_signoff.txt``: the check, figure and verdict lines of the release runs of both
   levels (``signoff run --release``), which compare the locked limits and the recorded figures;
   each run is headed by a line of its own that names the command and commit, and their lock lines
