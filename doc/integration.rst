@@ -30,15 +30,15 @@ Our own clock report times the routed tree on extracted wires at SS, without OCV
 ===============  ======  ========  ========  ========  ========
 Clock            Sinks   Earliest  Mean      Latest    Skew
 ===============  ======  ========  ========  ========  ========
-``core_clk``     25,182  334.3 ps  363.2 ps  387.5 ps  53.2 ps
-``ingress_clk``  1,069   238.0 ps  248.5 ps  258.8 ps  20.8 ps
+``core_clk``     25,182  331.3 ps  364.5 ps  395.5 ps  64.1 ps
+``ingress_clk``  1,069   246.2 ps  256.8 ps  266.7 ps  20.5 ps
 ===============  ======  ========  ========  ========  ========
 
 These are our own report's figures at SS on extracted wires, without on-chip variation. The eight
-SRAM clock pins are reached at 365.1 to 378.1 ps. Sign-off reads the ``core_clk`` arrival as 353 ps
-at SS, 250 ps at TT and 193 ps at FF. The worst setup slack over both modes and the three corners
-is +21.5 ps (``func``, SS) and the worst hold slack +5.3 ps (FF, an SRAM data pin). Setup slack in
-shift mode is +931.6 ps.
+SRAM clock pins are reached at 371.8 to 382.9 ps. Sign-off reads the ``core_clk`` arrival as 357 ps
+at SS, 251 ps at TT and 192 ps at FF. The worst setup slack over both modes and the three corners
+is +25.0 ps (``func``, SS) and the worst hold slack +5.4 ps (FF, an SRAM data pin). Setup slack in
+shift mode is +862.5 ps.
 
 Ports and timing budgets
 ------------------------
@@ -138,30 +138,29 @@ Pins                   Edge    Span (um)                 Layers  Order
                                                                  ``tdata`` bits 9, 99 to 90, 8, 89
                                                                  and so on, ending with bit 0 at
                                                                  the north end
-``m_axis_*`` (142)     east    y 46.572 to 186.896       M4, M6  by driver position,
-                                                                 ``tdata[119:0]`` at y 46.572 to
-                                                                 96.528, ``tvalid`` at 100.496,
-                                                                 ``tready`` at 100.524, ``tlast``
-                                                                 at 100.716, ``tuser`` at 100.880
-                                                                 to 108.396 and ``tdata[127:120]``
+``m_axis_*`` (142)     east    y 56.976 to 186.896       M4, M6  by driver position,
+                                                                 ``tdata[119:0]`` at y 56.976 to
+                                                                 122.768, ``tlast`` at 126.864,
+                                                                 ``tuser`` at 126.924 to 131.216,
+                                                                 ``tready`` at 128.652, ``tvalid``
+                                                                 at 161.676 and ``tdata[127:120]``
                                                                  at 186.512 to 186.896
 Clocks, resets and     south   x 131.216 to 171.180      M5, M7  scan pins by chain from the west,
 scan (77)                                                        control pins among the last chains
 =====================  ======  ========================  ======  ==================================
 
-On the south edge each chain's ``scan_in`` lies west of its ``scan_out``. Chains 0 to 10 are
-packed at x 131.216 to 132.396, chains 11 to 14 are spread out up to 168.396, and chains 15 to 33
-are packed again from 168.684 to 171.180. The ingress chains sit among them, ``scan_in[34]`` at
-170.128 to ``scan_out[35]`` at 170.892. The five control pins are placed as follows:
+On the south edge the scan pins run from ``scan_in[0]`` at x 131.216 um to ``scan_out[33]`` at
+171.180 um, and the ingress chains sit among the last core chains, ``scan_in[34]`` at 170.256 to
+``scan_out[35]`` at 170.768. The five control pins are placed as follows:
 
 ==================  ===========  =====
 Pin                 x (um)       Layer
 ==================  ===========  =====
-``scan_en``         168.720      M7
+``scan_en``         168.684      M5
 ``core_clk``        170.384      M7
-``ingress_clk``     170.512      M7
+``core_rst_n``      170.700      M5
+``ingress_clk``     170.604      M5
 ``ingress_rst_n``   170.796      M5
-``core_rst_n``      171.024      M7
 ==================  ===========  =====
 
 The ``s_axis_*`` span lies just below the staging macros, whose bottom edge is at y = 102.624 um.
@@ -187,8 +186,8 @@ M9     vertical    1.6 um     1.0 um gap   21.6 um   14 pairs, ``VSS`` centred a
 =====  ==========  =========  ===========  ========  ============================================
 
 Below the mesh, rails on M1 and M2 follow the rows, straps on M5 to M7 carry the via stacks, and
-denser M5 straps over each SRAM reach its M4 supply pins. The static IR drop at SS is 2.45% on
-``VDD`` and 2.19% on ``VSS``, with the block fed over its own M9 pin shapes.
+denser M5 straps over each SRAM reach its M4 supply pins. The static IR drop at SS is 2.44% on
+``VDD`` and 2.18% on ``VSS``, with the block fed over its own M9 pin shapes.
 
 Keep-outs
 ---------
@@ -230,7 +229,7 @@ gates take their turns in the order of their median flop. No chain ends on the f
 reset or crossing synchroniser.
 
 A hop from one gate's group to another's sees the skew between their subtrees and can need a hold
-buffer in shift. The chains hold 3,286 such hops, against 14,962 in plain location order.
+buffer in shift. The chains hold 3,369 such hops, against 14,651 in plain location order.
 
 Views
 -----
@@ -247,8 +246,8 @@ the timer, whose slacks must match the project's SDC.
 
 Each corner's Liberty model is written in a router session of its own, with only that corner's
 libraries and SPEF loaded, so that the fast model carries the fast clock-to-output delays (in the
-ECO views, ``m_axis_tvalid`` rises 250 ps after the clock at FF and 468 ps at SS, at the smallest
-load of each table). The
+ECO views, ``m_axis_tvalid`` rises 319 ps after the clock at FF and 567 ps at SS, at the smallest
+clock slew and load of each table). The
 model is made from a copy of the functional SDC without ``set_driving_cell``, so that the clock
 port's driving cell is not counted into every arc; the integrating top gives its own drive.
 
@@ -257,8 +256,8 @@ and none in ``shift``. They are the D pins of the two reset synchronisers' first
 (``u_core_reset_sync.first_stage`` and ``u_ingress_reset_sync.first_stage``). Each reset port
 carries only its maximum delay of one core period and a hold false path, with no input delay,
 so the arrival at that pin has no clock and the timer's check counts the pin as unconstrained.
-The maximum delay still times the path: on the frozen layout it has +1,077 ps of slack at SS for
-the core reset and +893 ps for the ingress reset. We leave the SDC as it is, since the pin samples
+The maximum delay still times the path: sign-off gives it +978 ps of slack at SS on the frozen
+layout for the core reset and +996 ps for the ingress reset. We leave the SDC as it is, since the pin samples
 an asynchronous level by design, and a clocked input delay would add no bound.
 
 ECO database
@@ -267,19 +266,19 @@ ECO database
 The kit's late update is taken as an ECO on the frozen routed layout, in ``build/eco``. It keeps the
 outline, the rows, every pin with its place, layer and shape, the eight macro places and the power
 grid, so the pin, power grid and keep-out figures above hold for it unchanged. It holds 0 banned
-cells (the update bans 291 masters). Of the 128,524 frozen standard cells, 55.48% changed, 71,160 by
-resizing and 140 as added cells. None was removed. The logic is unchanged. The run record "Kit
+cells (the update bans 291 masters). Of the 130,293 frozen standard cells, 55.44% changed, 72,102 by
+resizing and 131 as added cells. None was removed. The logic is unchanged. The run record "Kit
 update by ECO" gives the swaps and the repair.
 
-The ECO database's sign-off (run record "Sign-off of both levels") reads a worst setup slack of
-+9.7 ps in ``func`` at SS, in the reduction engine's complex multiplier, and a worst hold slack of
-+6.4 ps at FF, on the context store's write data into its SRAM, against +21.5 ps and +5.3 ps on the
-frozen layout. Its static IR drop is that of the frozen layout (2.45% on VDD, 2.19% on VSS), and
-its power at SS under the sustained workload is 66.47 mW, 42.97 mW of it in the macros.
+The ECO database's sign-off (run record "Core reset order and the LLR stream gate") reads a worst
+setup slack of +11.2 ps in ``func`` at SS, in search layer 1, and a worst hold slack of +5.8 ps at
+FF, on the context store's write data into its SRAM, against +25.0 ps and +5.4 ps on the frozen
+layout. Its static IR drop is 2.44% on VDD and 2.18% on VSS, and its power at SS under the
+sustained workload is 65.83 mW, 42.85 mW of it in the macros.
 
 Its views are built the same way, with the SPEF of each corner extracted with the raised rules of
 the kit update. Our own clock report on the ECO, on wires extracted with those rules at SS, reads a
-mean ``core_clk`` arrival of 368.1 ps and 52.6 ps of core skew, so its plain SDCs carry arrivals of
+mean ``core_clk`` arrival of 369.2 ps and 69.2 ps of core skew, so its plain SDCs carry arrivals of
 their own and must not be mixed with those of the frozen layout.
 
 Compact derivative
@@ -302,13 +301,12 @@ Macro row           y = 86.688 to 170.688 um, in four groups along the north edg
 Soft blockages      three, in the macro row (the slot beside the narrow staging macro and the
                     two 14 um pin channels west of Q0 and west of Q2)
 ``s_axis_*`` (132)  west edge, y 77.200 to 84.396 um, M4 and M6
-``m_axis_*`` (142)  east edge, y 40.592 to 170.988 um, M4 and M6: ``tdata[119:0]`` at 40.592
-                    to 82.284, ``tready`` at 86.892, ``tvalid`` at 87.084, ``tlast`` at
-                    88.080, ``tuser`` at 88.812 to 92.364 and ``tdata[127:120]`` at 170.604
-                    to 170.988
-South pins (77)     x 118.476 to 158.412 um, M5 and M7: ``ingress_clk`` at 132.396,
-                    ``ingress_rst_n`` at 148.240, ``core_clk`` at 151.788, ``scan_en`` at
-                    156.304 and ``core_rst_n`` at 157.068
+``m_axis_*`` (142)  east edge, y 164.268 to 172.236 um, M4 and M6, beside T and the LLR unit:
+                    ``tready`` at 164.268, ``tvalid`` at 164.460, ``tuser`` at 164.496 to
+                    165.036, ``tlast`` at 165.132, and ``tdata`` at 165.136 to 172.236
+South pins (77)     x 118.476 to 158.412 um, M5 and M7: ``ingress_clk`` at 127.980,
+                    ``ingress_rst_n`` at 142.992, ``core_rst_n`` at 143.724, ``core_clk`` at
+                    144.400 and ``scan_en`` at 156.396
 Power pins          13 ``VDD`` and 13 ``VSS`` M9 stripes of 1.6 um over the core height (y 2.151
                     to 170.919 um), ``VSS`` centred at x = 8.052 + 21.6 k (k = 0 to 12) and
                     ``VDD`` 2.6 um east. M8 has 8 pairs, ``VSS`` at y = 6.160 + 21.6 k.
@@ -329,5 +327,5 @@ late, at every corner. Every figure that rests on those views is an estimate:
 * macro timing, with a read clock-to-output of 218 ps from the typical view (240 ps derated),
   and so every slack on a path through a macro pin, in sign-off and in the block's Liberty views
   at every corner,
-* macro power, 42.97 mW of the 65.02 mW at SS under the sustained workload,
+* macro power, 42.84 mW of the 64.46 mW at SS under the sustained workload,
 * the static IR drop, which assumes 3 mW for each macro.

@@ -127,3 +127,8 @@ setup +11.2 ps at SS, hold +5.8 ps at FF, 65.83 mW at SS and IR drop 2.44% on VD
     SIGNOFF PASS kbd_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS kbd_slice_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS kbd_slice_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``make views`` then built and read back the hand-off views of all three databases (1,418 s, exit
+0). The timer's read-back gives +19.6 ps of setup slack at SS on the frozen netlist, SPEF and plain
+SDC, against sign-off's +25.0 ps. The report excerpts, the README and the integration notes take
+their figures from these runs. No release run (``--release``) was made on these layouts.

@@ -25,13 +25,9 @@ not applicable, and ``signoff lock`` in the working checkout passed instead.
   "One make release over the three levels"), written from their logs by ``grep -E '^(signoff
   |PASS|FAIL|N/A|figures|SIGNOFF)'``, each headed by a line that names the command, commit and
   start time, and followed by the exit line that the recipe appends to that level's log.
-* ``frozen_timing.txt``, ``frozen_ir.txt``, ``frozen_power.txt``, their ``eco_`` twins and the
-  ``compact_`` summaries below are of the layouts of release 1.0 and 1.1 (RTL of ``31d622e``), and
-  ``make views`` has not been run on the layouts of ``e50a10d``. The first six were
-  written by ``make views`` (``flow/views_summary.tcl``), run on the build of the ``make
-  signoff`` of release 1.0. The timing summary comes from the
-  timer's read-back of each database's netlist, SPEF and plain SDC; the IR and power summaries
-  come from that level's sign-off report.
-* ``compact_timing.txt``, ``compact_ir.txt`` and ``compact_power.txt``: the same summaries of the
-  compact derivative, written by ``make views-compact`` on the working build after the
-  derivative's recording sign-off.
+* ``frozen_timing.txt``, ``frozen_ir.txt``, ``frozen_power.txt`` and their ``eco_`` and
+  ``compact_`` twins: written by ``make views`` (``flow/views_summary.tcl``) on the build of the
+  layouts of ``e50a10d``, after the frozen and compact recording runs, and the ECO's summaries by
+  ``make views-eco`` after its own run had ended. The timing summary comes from the timer's read-back of each
+  database's netlist, SPEF and plain SDC; the IR and power summaries come from that level's
+  sign-off report.
