@@ -10,8 +10,8 @@ not applicable, and ``signoff lock`` in the working checkout passed instead.
   verdict lines of each level's recording run (``signoff run signoff/NAME.toml -j 4 --record``) on
   the layouts of the RTL frozen at ``e50a10d``, written from their logs by ``grep -E '^(signoff
   |PASS|FAIL|N/A|figures|SIGNOFF)'`` and headed by a line that names the command and commit (run
-  record "Core reset order and the LLR stream gate"). The runs were made in clean clones, so
-  their lock lines are not applicable.
+  record "Core reset order and the LLR stream gate"). The runs were made in clean clones, where
+  the lock check is not applicable, so its line is left out.
 * ``release_signoff.txt``: the check, figure and verdict lines of the release runs of both
   levels (``signoff run --release``), which compare the locked limits and the recorded figures;
   each run is headed by a line of its own that names the command and commit, and their lock lines
