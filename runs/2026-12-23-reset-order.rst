@@ -44,9 +44,11 @@ checker bound into the slice under the top-level testbench.
 ===================================================  =============================  ==================
 Check                                                Release 1.0 RTL                This RTL
 ===================================================  =============================  ==================
-FIFO unit bench: ``s_axis_tready`` low from the      fails on every core reset      passes, seeds 1 to
-units' reset to the pointer alignment                (earlier FIFO behind a port    8, and seed 3 in
-                                                     adapter, seed 1)               four states
+FIFO unit bench: ``s_axis_tready`` low from the      fails, 1,260 errors over 475   passes, seeds 1 to
+units' reset to the pointer alignment                units' resets, the first 20    8, and seed 3 in
+                                                     all ``s_axis_tready`` high     four states
+                                                     (earlier FIFO behind a port
+                                                     adapter, seed 1)
 ``make stream-check``: tuser and tlast low while     ``m_axis_tuser 001`` with      passes
 tvalid is low, bench ``reset_core`` and              ``m_axis_tvalid`` low
 ``reset_ingress``                                    (``make stream-check-bad``)
