@@ -210,6 +210,9 @@ module kbd_ingress_fifo
   logic blank_done;
   logic [1:0] hold_count;
   logic hold_done;
+  logic ack_stale;                         // the acknowledge seen may be a previous flush's
+  logic [3:0] stale_count;
+  logic stale_done;
   logic stream_on_q;
   logic [PTR_W-1:0] read_count;            // binary copy of read_gray
   logic [PTR_W-1:0] read_next;
@@ -221,22 +224,31 @@ module kbd_ingress_fifo
 
   assign blank_done = &blank_count;
   assign hold_done = &hold_count;
+  assign stale_done = &stale_count;
 
   // RESET ORDER
-  // The port reset raises the flush request, stops the reads and withdraws the LLR stream at
-  // once, while the units keep running. The units, this read side among them, enter reset at
-  // the edge at which the core sees the acknowledge, which the ingress side raises only after it
-  // has lowered s_axis_tready and cleared its write pointer. The request rises only while the
-  // acknowledge is low, so the acknowledge seen after it answers that request. The units stay in
-  // reset for at least three edges and until the port reset has ended, and the stream stays
-  // withdrawn until they leave it.
+  // The port reset raises the flush request at its first edge and keeps it high, stops the reads
+  // and withdraws the LLR stream at once, while the units keep running. The ingress side, which
+  // knows only the request, therefore lowers s_axis_tready as soon after the fall as in any core
+  // reset, whatever state the previous flush handshake is in. The units, this read side among
+  // them, enter reset at the edge at which the core sees an acknowledge that answers this
+  // request, which the ingress side raises only after it has lowered s_axis_tready and cleared
+  // its write pointer.
+  // An acknowledge that is high when the request rises may belong to a previous flush that has
+  // just dropped its request (ack_stale). The core then waits until it sees the acknowledge low,
+  // after which the next high one answers this request, or until it has stayed high for 16 edges.
+  // An ingress side that saw the request low drops its acknowledge, and the fall reaches the core
+  // within 12 edges of the rise. One that did not has stayed in its acknowledged state, with
+  // s_axis_tready low and the write pointer cleared, so its acknowledge answers this request.
+  // The units stay in reset for at least three edges and until the port reset has ended, and the
+  // stream stays withdrawn until they leave it.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       core_state <= CORE_REQUEST;
       stream_on_q <= 1'b0;
-      if (!flush_ack_sync)
-        flush_request <= 1'b1;
-      core_reset <= flush_request & flush_ack_sync;
+      flush_request <= 1'b1;
+      ack_stale <= (~flush_request & flush_ack_sync) | (ack_stale & flush_ack_sync & ~stale_done);
+      core_reset <= flush_request & flush_ack_sync & ~ack_stale;
     end
     else begin
       case (core_state)
@@ -249,9 +261,8 @@ module kbd_ingress_fifo
             end
           end
           else begin
-            if (!flush_ack_sync)
-              flush_request <= 1'b1;
-            core_reset <= flush_request & flush_ack_sync;
+            ack_stale <= ack_stale & flush_ack_sync & ~stale_done;
+            core_reset <= flush_request & flush_ack_sync & ~ack_stale;
           end
         end
         CORE_FLUSH: begin
@@ -268,6 +279,13 @@ module kbd_ingress_fifo
         end
       endcase
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!ack_stale)
+      stale_count <= '0;
+    else if (!stale_done)
+      stale_count <= stale_count + 1'b1;
   end
 
   always_ff @(posedge core_clk) begin

@@ -131,11 +131,24 @@ module tb_kbd_ingress_fifo;
   end
 
   // RESET ORDER
-  // From the core edge at which the units enter reset until the core aligns its read pointer,
-  // the ingress side must take no beat. Beats taken before the units' reset are in flight.
+  // From the fourth ingress edge after core_rst_n falls, and from the core edge at which the units
+  // enter reset, until the core aligns its read pointer, the ingress side must take no beat. Beats
+  // taken before are in flight, a beat taken at the fourth edge itself among them.
   bit units_held = 1'b0;
+  bit port_held = 1'b0;
   int units_resets = 0;
   int held_edges = 0;
+  int fall_edges = -1;                // ingress edges since core_rst_n fell, up to four
+
+  always @(negedge core_rst_n)
+    fall_edges = 0;
+
+  // per run of the second reset sweep
+  bit sweep_on = 1'b0;
+  bit sweep_window = 1'b0;            // the second fall's window has opened
+  int sweep_edges = 0;
+  int sweep_high = 0;
+  realtime sweep_high_time;
 
   bit core_judged = 1'b0;             // from the first edge of the synchronised core reset
   bit ingress_judged = 1'b0;
@@ -149,6 +162,8 @@ module tb_kbd_ingress_fifo;
     end
     if (units_held && core_reset !== 1'b1 && u_dut.core_state == 2'd1)
       units_held = 1'b0;
+    if (port_held && u_dut.core_state == 2'd1)
+      port_held = 1'b0;
   end
 
   // The stream is withdrawn from the edge after the synchronised port reset falls until the
@@ -171,10 +186,28 @@ module tb_kbd_ingress_fifo;
       fail("tready high while the synchronised ingress reset is asserted");
     if (ingress_rst_n_sync === 1'b0)
       ingress_judged = 1'b1;
-    if (units_held && ingress_judged) begin
+    if ((units_held || port_held) && ingress_judged) begin
       held_edges++;
-      if (s_axis_tready !== 1'b0)
-        fail("tready high while the units behind the ingress stream are in reset or before the pointers are aligned");
+      if (sweep_window)
+        sweep_edges++;
+      if (s_axis_tready !== 1'b0) begin
+        if (units_held)
+          fail("tready high while the units behind the ingress stream are in reset or before the pointers are aligned");
+        else
+          fail("tready high from the fourth ingress edge after core_rst_n fell, before the pointers are aligned");
+        if (sweep_on) begin
+          if (sweep_high == 0)
+            sweep_high_time = $realtime;
+          sweep_high++;
+        end
+      end
+    end
+    if (fall_edges >= 0)
+      fall_edges++;
+    if (fall_edges == 4) begin
+      port_held = 1'b1;
+      sweep_window = sweep_on;
+      fall_edges = -1;
     end
     if (reset_before && u_dut.write_count != write_before)
       fail("write pointer moved during the ingress reset");
@@ -313,20 +346,7 @@ module tb_kbd_ingress_fifo;
     $display("phase %s at %0t", name, $time);
   endtask
 
-  initial begin
-    if ($test$plusargs("corrupt"))
-      corrupt_check = 1'b1;
-
-    // power-up with both resets, core released first
-    run_for(60);
-    core_rst_n = 1'b1;
-    run_for(40);
-    ingress_rst_n = 1'b1;
-    run_for(2000);
-    if ($isunknown({s_axis_tready, rd_valid, rd_cut, u_dut.write_count, u_dut.read_count}))
-      fail("control or pointer unknown after power-up");
-    drain();
-
+  task automatic reset_phases;
     directed("shortest ingress reset, mid-traffic");
     repeat (20) begin
       run_for($urandom_range(20, 200));
@@ -434,6 +454,225 @@ module tb_kbd_ingress_fifo;
     offer_percent = 80;
     pop_percent = 70;
     drain();
+  endtask
+
+  // SECOND CORE RESET
+  // The second fall of core_rst_n is swept across the edge at which the first flush drops its
+  // request and the return of that flush's acknowledge. The beat offered after the second rise
+  // must be read.
+  localparam int SWEEP_FIRST = 30000;          // second fall after the first rise, ps
+  localparam int SWEEP_LAST = 54000;
+  localparam int SWEEP_STEP = 200;
+  localparam int SWEEP_PHASES = 4;             // first fall at quarters of core_clk
+
+  string sweep_where;
+  bit sweep_failed = 1'b0;
+  bit drop_watch = 1'b0;
+  realtime drop_time;
+  bit stale_watch = 1'b0;
+  bit stale_seen = 1'b0;
+  bit probe_watch = 1'b0;
+  bit probe_taken = 1'b0;
+  bit probe_read = 1'b0;
+  realtime probe_taken_time;
+  logic [FIFO_W-1:0] probe_beat;
+
+  always @(negedge u_dut.flush_request) begin
+    if (drop_watch) begin
+      drop_time = $realtime;
+      drop_watch = 1'b0;
+    end
+  end
+
+  // request and acknowledge at the first edge that acts on the second reset
+  always @(posedge core_clk) begin
+    if (stale_watch && core_rst_n_sync === 1'b0) begin
+      stale_seen = u_dut.flush_ack_sync === 1'b1 && u_dut.flush_request === 1'b0;
+      stale_watch = 1'b0;
+    end
+  end
+
+  always @(posedge ingress_clk) begin
+    if (probe_watch && !probe_taken && s_axis_tvalid && s_axis_tready === 1'b1
+        && {s_axis_tlast, s_axis_tuser, s_axis_tdata} == probe_beat) begin
+      probe_taken = 1'b1;
+      probe_taken_time = $realtime;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (probe_watch && rd_pop && !rd_cut && llr_stream_on === 1'b1 && rd_data == probe_beat)
+      probe_read = 1'b1;
+  end
+
+  function automatic bit fifo_idle();
+    return u_dut.core_state == 2'd2 && u_dut.flush_state == 2'd0 && s_axis_tready === 1'b1
+           && !s_axis_tvalid && !rd_valid && expected.size() == 0 && !units_held && !port_held;
+  endfunction
+
+  task automatic sweep_fail(input string text);
+    errors++;
+    sweep_failed = 1'b1;
+    $display("FAIL second_reset %s: %s", sweep_where, text);
+  endtask
+
+  task automatic second_reset_sweep;
+    int runs = 0;
+    int failed = 0;
+    int stale_runs = 0;
+    int drops = 0;
+    int checked = 0;
+    int waited;
+    realtime drop_min = 1.0e12;
+    realtime drop_max = 0.0;
+    realtime taken_min = 1.0e12;
+    realtime taken_max = 0.0;
+    realtime first_rise;
+    realtime second_fall;
+    realtime second_rise;
+    realtime offered;
+
+    directed("second core reset across the end of a flush");
+
+    // Stop timing the first beat, whose ranges are for single resets.
+    waiting_first = '{1'b0, 1'b0};
+
+    offer_percent = 0;
+    pop_percent = 100;
+    for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset += SWEEP_STEP) begin
+        sweep_where = $sformatf("phase %0d, second fall %0.1f ns after the first rise", phase,
+                                offset / 1000.0);
+        for (waited = 0; waited < 500 && !fifo_idle(); waited++)
+          @(posedge core_clk);
+        sweep_failed = 1'b0;
+        if (!fifo_idle())
+          sweep_fail($sformatf("FIFO not idle at %0t before the first fall", $time));
+
+        // first reset
+        @(posedge core_clk);
+        #(phase * CORE_PERIOD / SWEEP_PHASES + $urandom_range(1, 30));
+        sweep_on = 1'b1;
+        sweep_high = 0;
+        core_rst_n = 1'b0;
+        #(CORE_PULSE_MIN * (CORE_PERIOD + 4));
+        core_rst_n = 1'b1;
+        first_rise = $realtime;
+        drop_time = 0.0;
+        drop_watch = 1'b1;
+
+        // second reset
+        #(offset);
+        core_rst_n = 1'b0;
+        second_fall = $realtime;
+        drop_watch = 1'b0;
+        stale_seen = 1'b0;
+        stale_watch = 1'b1;
+        sweep_window = 1'b0;
+        sweep_edges = 0;
+        #(CORE_PULSE_MIN * (CORE_PERIOD + 4));
+        core_rst_n = 1'b1;
+        second_rise = $realtime;
+
+        // beat after the rise
+        @(negedge ingress_clk);
+        probe_beat = make_beat(sequence_number);
+        sequence_number++;
+        {s_axis_tlast, s_axis_tuser, s_axis_tdata} = probe_beat;
+        s_axis_tvalid = 1'b1;
+        offered = $realtime;
+        probe_taken = 1'b0;
+        probe_read = 1'b0;
+        probe_watch = 1'b1;
+        for (waited = 0; waited < 500 && !probe_read; waited++)
+          @(posedge core_clk);
+        probe_watch = 1'b0;
+        sweep_on = 1'b0;
+
+        // verdict
+        if (sweep_high != 0)
+          sweep_fail($sformatf("s_axis_tready high at %0d ingress edges, the first at %0t (%0.1f ns after the second fall at %0t)",
+                               sweep_high, sweep_high_time, (sweep_high_time - second_fall) / 1000.0,
+                               second_fall));
+        if (sweep_edges == 0)
+          sweep_fail($sformatf("no ingress edge checked after the second fall at %0t", second_fall));
+        if (units_held || port_held)
+          sweep_fail($sformatf("pointers not aligned by %0t", $time));
+        if (!probe_taken) begin
+          sweep_fail($sformatf("beat offered at %0t, %0.1f ns after the second rise, not taken",
+                               offered, (offered - second_rise) / 1000.0));
+          @(negedge ingress_clk);
+          s_axis_tvalid = 1'b0;
+        end
+        else if (!probe_read) begin
+          sweep_fail($sformatf("beat offered at %0t, %0.1f ns after the second rise, taken at %0t and never read",
+                               offered, (offered - second_rise) / 1000.0, probe_taken_time));
+        end
+        else begin
+          if (probe_taken_time - second_rise < taken_min)
+            taken_min = probe_taken_time - second_rise;
+          if (probe_taken_time - second_rise > taken_max)
+            taken_max = probe_taken_time - second_rise;
+        end
+
+        if (drop_time > 0.0) begin
+          drops++;
+          if (drop_time - first_rise < drop_min)
+            drop_min = drop_time - first_rise;
+          if (drop_time - first_rise > drop_max)
+            drop_max = drop_time - first_rise;
+        end
+        if (stale_seen)
+          stale_runs++;
+        checked += sweep_edges;
+        if (sweep_failed)
+          failed++;
+        runs++;
+      end
+    end
+
+    $display("second reset: %0d runs, %0d failed, %0d ingress edges checked after the second fall",
+             runs, failed, checked);
+    $display("second reset: first request drop %0.1f to %0.1f ns after the first rise in %0d runs, old acknowledge still high in %0d",
+             drop_min / 1000.0, drop_max / 1000.0, drops, stale_runs);
+    $display("second reset: beat taken %0.1f to %0.1f ns after the second rise",
+             taken_min / 1000.0, taken_max / 1000.0);
+
+    // The sweep must reach a fall after the first request drop, with the old acknowledge high.
+    if (drops == 0 || stale_runs == 0)
+      fail("second reset sweep never reached the old acknowledge");
+    offer_percent = 80;
+    pop_percent = 70;
+    drain();
+  endtask
+
+  string test_name = "";
+
+  initial begin
+    if ($test$plusargs("corrupt"))
+      corrupt_check = 1'b1;
+    void'($value$plusargs("test=%s", test_name));
+
+    // power-up with both resets, core released first
+    run_for(60);
+    core_rst_n = 1'b1;
+    run_for(40);
+    ingress_rst_n = 1'b1;
+    run_for(2000);
+    if ($isunknown({s_axis_tready, rd_valid, rd_cut, u_dut.write_count, u_dut.read_count}))
+      fail("control or pointer unknown after power-up");
+    drain();
+
+    case (test_name)
+      "": begin
+        reset_phases();
+        second_reset_sweep();
+      end
+      "second_reset":
+        second_reset_sweep();
+      default:
+        fail($sformatf("unknown test %s", test_name));
+    endcase
 
     $display("accepted %0d, delivered %0d, markers %0d, ingress resets %0d, flushes %0d",
              accepted, delivered, markers, ingress_resets, flushes);
@@ -443,8 +682,9 @@ module tb_kbd_ingress_fifo;
       fail("no units' reset seen");
     $display("first accepted beat after the synchronised ingress reset ends: %0.1f to %0.1f ns",
              first_latency_min[0] / 1000.0, first_latency_max[0] / 1000.0);
-    $display("first kept beat after a core reset release: %0.1f to %0.1f ns",
-             first_latency_min[1] / 1000.0, first_latency_max[1] / 1000.0);
+    if (first_latency_max[1] > 0.0)
+      $display("first kept beat after a core reset release: %0.1f to %0.1f ns",
+               first_latency_min[1] / 1000.0, first_latency_max[1] / 1000.0);
     if (errors != 0 || delivered == 0)
       $fatal(1, "FAIL tb_kbd_ingress_fifo: %0d errors", errors);
     $display("PASS tb_kbd_ingress_fifo");
