@@ -115,8 +115,9 @@ A beat on ``m_axis_*`` transferred at the second ``core_clk`` edge after ``core_
 before it, counts as delivered. ``core_rst_n`` is also the reset of the ``m_axis`` interface: a
 beat that is offered and not yet taken at that edge is withdrawn, so the decoder's receive side
 must be reset with it. The core's units enter reset only when the ingress side acknowledges the
-flush, after ``s_axis_tready`` has fallen, and leave it no sooner than the port reset ends. While
-``ingress_rst_n`` is held low they wait for it. After either reset the source sends a
+flush, after ``s_axis_tready`` has fallen, and leave it no sooner than the port reset ends (an
+ingress reset during it lets them out until the acknowledge returns, with the stream withdrawn).
+While ``ingress_rst_n`` is held low they wait for it. After either reset the source sends a
 configuration beat, after the reset port has risen, before its next group.
 
 A slice held in core reset keeps every unit clock running, so an idle slice is parked by idling

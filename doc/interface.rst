@@ -225,7 +225,8 @@ accepted before ``s_axis_tready`` falls are in flight and are discarded by the f
 
 The core's units keep running until the core sees the acknowledge, and enter reset together at
 that edge. They stay in reset for at least three edges and until the synchronised reset ends, at
-the second edge after ``core_rst_n`` rises, and the stream stays withdrawn until they leave
+the second edge after ``core_rst_n`` rises (an ingress reset during it lets them out until the
+acknowledge returns, with the stream withdrawn), and the stream stays withdrawn until they leave
 reset. The acknowledge comes from the ingress side, so while ``ingress_rst_n`` is held low the
 units wait for the end of the ingress reset. After the units have left reset the flush ends, and
 the ingress side raises ``s_axis_tready`` again at the time that the table gives.

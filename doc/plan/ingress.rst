@@ -67,8 +67,9 @@ they never enter reset while the ingress side can still take a beat. The order i
    loads nothing into its head register. ``m_axis_tvalid``, ``m_axis_tuser`` and
    ``m_axis_tlast`` are the egress flops ANDed with ``llr_stream_on``, which is ``rst_n_sync``
    ANDed with a stream flop that the port reset clears.
-2. At the next edge the core raises ``flush_request``, but only while ``flush_ack_sync`` is low.
-3. The units keep running until the core sees ``flush_ack_sync`` with the request high, and
+2. At the next edge the core raises ``flush_request``, whatever the acknowledge, and keeps it
+   high until the flush ends.
+3. The units keep running until the core sees an acknowledge that answers this request, and
    ``core_reset`` rises at that edge. The ingress side raises the acknowledge only after it has
    lowered ``s_axis_tready`` and cleared its write pointer.
 4. ``core_reset`` stays high for at least four edges, counted by a 2-bit hold count, and until
@@ -157,13 +158,25 @@ read when ``rst_n_sync`` fell, those accepted in the at most 4 ingress cycles th
 takes to arrive, which the flush discards, and the beats already in the head register and the
 units, which their reset clears. The parser then discards up to the next configuration beat.
 
-The request rises only while ``flush_ack_sync`` is low, so an acknowledge that the core sees after
-raising the request answers that request. A port reset that comes after a previous flush has
-dropped its request, but before that flush's acknowledge has fallen, raises the request only when
-the old acknowledge is gone, and the units enter reset on the new one. An ingress reset during a
-core reset clears the acknowledge, and ``core_reset`` follows it, so the units leave reset until
-the ingress side acknowledges the request again. They are idle then, with the stream withdrawn and
-no FIFO read.
+The ingress side knows only the request, which the port reset raises at its first edge in every
+state of the previous handshake, so ``s_axis_tready`` falls as soon after ``core_rst_n`` falls as
+in any core reset. A port reset that comes after a previous flush has dropped its request, but
+before that flush's acknowledge has fallen at the core, finds the acknowledge high. The core then
+marks it stale (``ack_stale``) and waits until it sees the acknowledge low, after which the next
+high one answers the new request, or until it has stayed high for 16 edges:
+
+* An ingress side that saw the request low drops its acknowledge, and the fall reaches the core
+  within 12 edges of the request's rise (two ``ingress_clk`` cycles and four ``core_clk`` cycles,
+  12.9 ns). It then clears its write pointer and acknowledges again, and the units enter reset on
+  that acknowledge.
+* An ingress side that did not see the request low (it was low for one edge, shorter than an
+  ``ingress_clk`` cycle) has stayed in its acknowledged state, with ``s_axis_tready`` low and the
+  write pointer cleared, so after 16 edges its acknowledge is taken as the answer.
+
+An ingress reset during a core reset clears the acknowledge, and ``core_reset`` follows it, so the
+units leave reset until the ingress side acknowledges the request again. They are idle then, with
+the stream withdrawn and no FIFO read. The FIFO bench sweeps a second core reset across the end of
+the first one's flush and checks ``s_axis_tready`` and the first beat after it.
 
 The core takes a cut position only in its run state, after the flush handshake has completed,
 and it serves ``cut_request`` as a level. A cut that was pending when a core reset started, or
@@ -181,7 +194,7 @@ The units leave reset before the blanking ends, because the acknowledge reaches 
 16-cycle pulse ends no sooner than 57 ns after the fall.
 
 The blanking count (31 cycles from the rise of ``rst_n_sync``) sets this first-beat time and has
-no part in the order of the handshake, which the rule on raising the request keeps.
+no part in the order of the handshake, which the stale acknowledge rule keeps.
 
 **Power-up.** Both resets are asserted with both clocks running, and ``core_rst_n`` falls at least
 4 ingress cycles before ``ingress_rst_n`` rises. The write pointer has no reset, so it is unknown
