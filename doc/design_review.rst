@@ -7,7 +7,8 @@ report on the first routed layout gave row 18, which changed the reset scheme, a
 changed reset chapter by a reviewer who had only the requirements and that chapter gave rows 19
 to 26. Rows 27 and 28 come from a reading of the first routed layout's records. Rows 29 to 32
 come from a review of the compact derivative's plan for its budgets. Rows 33 to 35 come from
-checks of the release 1.0 RTL at its ports and in its constraints. Each row gives the failing case as it was shown,
+checks of the release 1.0 RTL at its ports and in its constraints, and row 36 from a sweep of
+a second core reset across the end of a flush on the RTL of ``e50a10d``. Each row gives the failing case as it was shown,
 its severity, what the design does about it, and the test or run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``) in the top-level testbench ``tb/kbd_slice_tb.sv``.
 A run that does not exist yet is marked as such.
@@ -312,3 +313,15 @@ A run that does not exist yet is marked as such.
      - Both reasons state that a reset port reaches nothing but the data input of its
        synchroniser's first flop, which takes its scan input in shift. The bounds are unchanged.
      - Sign-off ``exceptions`` and ``slack`` in both modes
+   * - 36
+     - A second core reset whose synchronised fall met the edge at which the first flush dropped
+       its request left the request low while the old acknowledge returned, so the ingress side
+       raised ``s_axis_tready`` inside the reset and discarded the beats it then took, the
+       configuration beat offered after the rise among them.
+     - high
+     - The port reset raises the flush request at its first edge whatever the acknowledge. An
+       acknowledge that is high then counts as stale until the core sees it low or it has stayed
+       high for 16 edges, so the units still enter reset only after ``s_axis_tready`` has fallen.
+     - Unit test ``tests/unit/tb_kbd_ingress_fifo.sv`` ``+test=second_reset`` (484 runs of the
+       second fall across the first flush's end, ``s_axis_tready`` low from the fourth ingress
+       edge after every fall to the alignment, a beat after the rise read out), in the default run
