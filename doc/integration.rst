@@ -2,13 +2,13 @@ KBD slice integration notes
 ===========================
 
 The KBD slice is a flat ASAP7 block of 302.400 x 189.000 um. Eight SRAM macros stand in one row
-along the north edge, and 128,524 standard cells are routed below and beside them (fill, tap and
+along the north edge, and 129,258 standard cells are routed below and beside them (fill, tap and
 decap cells not counted). The ingress stream enters on the west edge, the LLR stream leaves on the
 east edge, and clocks, resets and scan sit in a 40 um span at the middle of the south edge. The
 north edge has no pins.
 
-Every layout figure here is read from the frozen routed layout of commit ``c9fac89`` (RTL frozen
-at ``31d622e``), from our own clock report on it, or from its sign-off. Budgets come from the
+Every layout figure here is read from the frozen routed layout of the RTL frozen at ``0fac73e``,
+built by the scripts of that commit, from our own clock report on it, or from its sign-off. Budgets come from the
 functional and shift constraints.
 
 Clocks
@@ -30,15 +30,15 @@ Our own clock report times the routed tree on extracted wires at SS, without OCV
 ===============  ======  ========  ========  ========  ========
 Clock            Sinks   Earliest  Mean      Latest    Skew
 ===============  ======  ========  ========  ========  ========
-``core_clk``     25,182  331.3 ps  364.5 ps  395.5 ps  64.1 ps
-``ingress_clk``  1,069   246.2 ps  256.8 ps  266.7 ps  20.5 ps
+``core_clk``     25,189  333.3 ps  366.6 ps  396.6 ps  63.3 ps
+``ingress_clk``  1,069   230.9 ps  241.6 ps  249.6 ps  18.7 ps
 ===============  ======  ========  ========  ========  ========
 
 These are our own report's figures at SS on extracted wires, without on-chip variation. The eight
-SRAM clock pins are reached at 371.8 to 382.9 ps. Sign-off reads the ``core_clk`` arrival as 357 ps
-at SS, 251 ps at TT and 192 ps at FF. The worst setup slack over both modes and the three corners
-is +25.0 ps (``func``, SS) and the worst hold slack +5.4 ps (FF, an SRAM data pin). Setup slack in
-shift mode is +862.5 ps.
+SRAM clock pins are reached at 368.0 to 382.8 ps. Sign-off reads the ``core_clk`` arrival as 357 ps
+at SS, 253 ps at TT and 194 ps at FF. The worst setup slack over both modes and the three corners
+is +21.8 ps (``func``, SS) and the worst hold slack +4.7 ps (FF, an SRAM data pin). Setup slack in
+shift mode is +851.5 ps.
 
 Ports and timing budgets
 ------------------------
@@ -139,29 +139,31 @@ Pins                   Edge    Span (um)                 Layers  Order
                                                                  ``tdata`` bits 9, 99 to 90, 8, 89
                                                                  and so on, ending with bit 0 at
                                                                  the north end
-``m_axis_*`` (142)     east    y 56.976 to 186.896       M4, M6  by driver position,
-                                                                 ``tdata[119:0]`` at y 56.976 to
-                                                                 122.768, ``tlast`` at 126.864,
-                                                                 ``tuser`` at 126.924 to 131.216,
-                                                                 ``tready`` at 128.652, ``tvalid``
-                                                                 at 161.676 and ``tdata[127:120]``
+``m_axis_*`` (142)     east    y 57.104 to 186.896       M4, M6  by driver position,
+                                                                 ``tdata[119:0]`` at y 57.104 to
+                                                                 116.752, ``tready`` at 118.572,
+                                                                 ``tvalid`` at 120.208, ``tlast``
+                                                                 at 120.396, ``tuser`` at 120.464
+                                                                 to 125.964 and ``tdata[127:120]``
                                                                  at 186.512 to 186.896
-Clocks, resets and     south   x 131.216 to 171.180      M5, M7  scan pins by chain from the west,
-scan (77)                                                        control pins among the last chains
+Clocks, resets and     south   x 131.216 to 171.180      M5, M7  chains 0 to 14 by chain from the
+scan (77)                                                        west, then the other chains packed
+                                                                 at the east end with the control
+                                                                 pins among them
 =====================  ======  ========================  ======  ==================================
 
 On the south edge the scan pins run from ``scan_in[0]`` at x 131.216 um to ``scan_out[33]`` at
-171.180 um, and the ingress chains sit among the last core chains, ``scan_in[34]`` at 170.256 to
-``scan_out[35]`` at 170.768. The five control pins are placed as follows:
+171.180 um, and the ingress chains' pins sit among the last core chains, from ``scan_out[34]`` at
+168.972 to ``scan_in[34]`` at 170.256. The five control pins are placed as follows:
 
 ==================  ===========  =====
 Pin                 x (um)       Layer
 ==================  ===========  =====
 ``scan_en``         168.684      M5
-``core_clk``        170.384      M7
-``core_rst_n``      170.700      M5
-``ingress_clk``     170.604      M5
-``ingress_rst_n``   170.796      M5
+``core_clk``        168.720      M7
+``ingress_clk``     169.104      M7
+``ingress_rst_n``   169.260      M5
+``core_rst_n``      169.356      M5
 ==================  ===========  =====
 
 The ``s_axis_*`` span lies just below the staging macros, whose bottom edge is at y = 102.624 um.
@@ -187,8 +189,8 @@ M9     vertical    1.6 um     1.0 um gap   21.6 um   14 pairs, ``VSS`` centred a
 =====  ==========  =========  ===========  ========  ============================================
 
 Below the mesh, rails on M1 and M2 follow the rows, straps on M5 to M7 carry the via stacks, and
-denser M5 straps over each SRAM reach its M4 supply pins. The static IR drop at SS is 2.44% on
-``VDD`` and 2.18% on ``VSS``, with the block fed over its own M9 pin shapes.
+denser M5 straps over each SRAM reach its M4 supply pins. The static IR drop at SS is 2.45% on
+``VDD`` and 2.19% on ``VSS``, with the block fed over its own M9 pin shapes.
 
 Keep-outs
 ---------
@@ -207,7 +209,7 @@ Scan
 ----
 
 The block has 36 scan chains, each on one clock. Chains 0 to 33 run on ``core_clk`` (740 or 741
-flops each, 25,174 in all) and chains 34 and 35 on ``ingress_clk`` (534 and 535). Chain k goes
+flops each, 25,181 in all) and chains 34 and 35 on ``ingress_clk`` (534 and 535). Chain k goes
 from ``scan_in[k]`` to ``scan_out[k]``.
 
 In shift mode both clock ports run at 100 MHz and ``scan_en`` is high. ``scan_en`` also opens
@@ -230,7 +232,7 @@ gates take their turns in the order of their median flop. No chain ends on the f
 reset or crossing synchroniser.
 
 A hop from one gate's group to another's sees the skew between their subtrees and can need a hold
-buffer in shift. The chains hold 3,369 such hops, against 14,651 in plain location order.
+buffer in shift. The chains hold 3,387 such hops, against 15,142 in plain location order.
 
 Views
 -----
@@ -247,8 +249,8 @@ the timer, whose slacks must match the project's SDC.
 
 Each corner's Liberty model is written in a router session of its own, with only that corner's
 libraries and SPEF loaded, so that the fast model carries the fast clock-to-output delays (in the
-ECO views, ``m_axis_tvalid`` rises 319 ps after the clock at FF and 567 ps at SS, at the smallest
-clock slew and load of each table). The
+ECO views, ``m_axis_tvalid`` rises 268 ps after the clock at FF and 503 ps at SS on its faster
+arc, and 332 ps and 614 ps on its slower one, at the smallest clock slew and load of each table). The
 model is made from a copy of the functional SDC without ``set_driving_cell``, so that the clock
 port's driving cell is not counted into every arc; the integrating top gives its own drive.
 
@@ -257,8 +259,8 @@ and none in ``shift``. They are the D pins of the two reset synchronisers' first
 (``u_core_reset_sync.first_stage`` and ``u_ingress_reset_sync.first_stage``). Each reset port
 carries only its maximum delay of one core period and a hold false path, with no input delay,
 so the arrival at that pin has no clock and the timer's check counts the pin as unconstrained.
-The maximum delay still times the path: sign-off gives it +978 ps of slack at SS on the frozen
-layout for the core reset and +996 ps for the ingress reset. We leave the SDC as it is, since the pin samples
+The maximum delay still times the path: the timer, on the frozen layout's views at SS, gives it
++994 ps of slack for the core reset and +995 ps for the ingress reset. We leave the SDC as it is, since the pin samples
 an asynchronous level by design, and a clocked input delay would add no bound.
 
 ECO database
@@ -267,19 +269,19 @@ ECO database
 The kit's late update is taken as an ECO on the frozen routed layout, in ``build/eco``. It keeps the
 outline, the rows, every pin with its place, layer and shape, the eight macro places and the power
 grid, so the pin, power grid and keep-out figures above hold for it unchanged. It holds 0 banned
-cells (the update bans 291 masters). Of the 130,293 frozen standard cells, 55.44% changed, 72,102 by
-resizing and 131 as added cells. None was removed. The logic is unchanged. The run record "Kit
+cells (the update bans 291 masters). Of the 129,258 frozen standard cells, 55.72% changed, 71,913 by
+resizing and 105 as added cells. None was removed. The logic is unchanged. The run record "Kit
 update by ECO" gives the swaps and the repair.
 
-The ECO database's sign-off (run record "Core reset order and the LLR stream gate") reads a worst
-setup slack of +11.2 ps in ``func`` at SS, in search layer 1, and a worst hold slack of +5.8 ps at
-FF, on the context store's write data into its SRAM, against +25.0 ps and +5.4 ps on the frozen
-layout. Its static IR drop is 2.44% on VDD and 2.18% on VSS, and its power at SS under the
-sustained workload is 65.83 mW, 42.85 mW of it in the macros.
+The ECO database's sign-off (run record "A second core reset at the end of a flush") reads a
+worst setup slack of +8.8 ps in ``func`` at SS, in the reduction's complex multiplier, and a worst
+hold slack of +4.3 ps at FF, on the context store's write data into its SRAM, against +21.8 ps and
++4.7 ps on the frozen layout. Its static IR drop is 2.45% on VDD and 2.19% on VSS, and its power
+at SS under the sustained workload is 66.05 mW, 42.87 mW of it in the macros.
 
 Its views are built the same way, with the SPEF of each corner extracted with the raised rules of
 the kit update. Our own clock report on the ECO, on wires extracted with those rules at SS, reads a
-mean ``core_clk`` arrival of 369.2 ps and 69.2 ps of core skew, so its plain SDCs carry arrivals of
+mean ``core_clk`` arrival of 371.1 ps and 73.4 ps of core skew, so its plain SDCs carry arrivals of
 their own and must not be mixed with those of the frozen layout.
 
 Compact derivative
@@ -302,12 +304,13 @@ Macro row           y = 86.688 to 170.688 um, in four groups along the north edg
 Soft blockages      three, in the macro row (the slot beside the narrow staging macro and the
                     two 14 um pin channels west of Q0 and west of Q2)
 ``s_axis_*`` (132)  west edge, y 77.200 to 84.396 um, M4 and M6
-``m_axis_*`` (142)  east edge, y 164.268 to 172.236 um, M4 and M6, beside T and the LLR unit:
-                    ``tready`` at 164.268, ``tvalid`` at 164.460, ``tuser`` at 164.496 to
-                    165.036, ``tlast`` at 165.132, and ``tdata`` at 165.136 to 172.236
-South pins (77)     x 118.476 to 158.412 um, M5 and M7: ``ingress_clk`` at 127.980,
-                    ``ingress_rst_n`` at 142.992, ``core_rst_n`` at 143.724, ``core_clk`` at
-                    144.400 and ``scan_en`` at 156.396
+``m_axis_*`` (142)  east edge, y 157.068 to 172.236 um, M4 and M6, beside T and the LLR unit:
+                    ``tdata`` over the whole span, with ``tvalid`` at 164.556, ``tuser`` at
+                    164.624 to 165.136, ``tready`` at 165.228 and ``tlast`` at 165.264 among
+                    its bits
+South pins (77)     x 118.476 to 158.412 um, M5 and M7: ``ingress_clk`` at 127.632,
+                    ``core_clk`` at 142.736, ``ingress_rst_n`` at 143.632, ``core_rst_n`` at
+                    144.016 and ``scan_en`` at 156.396
 Power pins          13 ``VDD`` and 13 ``VSS`` M9 stripes of 1.6 um over the core height (y 2.151
                     to 170.919 um), ``VSS`` centred at x = 8.052 + 21.6 k (k = 0 to 12) and
                     ``VDD`` 2.6 um east. M8 has 8 pairs, ``VSS`` at y = 6.160 + 21.6 k.
@@ -328,5 +331,5 @@ late, at every corner. Every figure that rests on those views is an estimate:
 * macro timing, with a read clock-to-output of 218 ps from the typical view (240 ps derated),
   and so every slack on a path through a macro pin, in sign-off and in the block's Liberty views
   at every corner,
-* macro power, 42.84 mW of the 64.46 mW at SS under the sustained workload,
+* macro power, 42.86 mW of the 64.59 mW at SS under the sustained workload,
 * the static IR drop, which assumes 3 mW for each macro.

@@ -170,7 +170,9 @@ sign-off crossing report showed the raw core reset reaching 729 flops, and the c
 asserted through its synchroniser alone (design review, row 18). A second followed from checks at
 the ports: the core's units now enter reset only after the ingress side has stopped taking beats,
 and ``m_axis_tuser`` and ``m_axis_tlast`` fall with ``m_axis_tvalid`` (design review, rows 33 and
-34). The RTL is frozen again at commit ``e50a10d``, with the outline unchanged. The outline was fixed as a target from the netlist of
+34). A third followed from a sweep of a second core reset: the port reset raises the flush
+request at once and treats an acknowledge that is still high as stale (design review, row 36).
+The RTL is frozen again at commit ``0fac73e``, with the outline unchanged. The outline was fixed as a target from the netlist of
 the first freeze:
 
 =======================================  ============================================

@@ -8,9 +8,9 @@ not applicable, and ``signoff lock`` in the working checkout passed instead.
 
 * ``frozen_signoff.txt``, ``eco_signoff.txt`` and ``compact_signoff.txt``: the check, figure and
   verdict lines of each level's recording run (``signoff run signoff/NAME.toml -j 4 --record``) on
-  the layouts of the RTL frozen at ``e50a10d``, written from their logs by ``grep -E '^(signoff
+  the layouts of the RTL frozen at ``0fac73e``, written from their logs by ``grep -E '^(signoff
   |PASS|FAIL|N/A|figures|SIGNOFF)'`` and headed by a line that names the command and commit (run
-  record "Core reset order and the LLR stream gate"). The runs were made in clean clones, where
+  record "A second core reset at the end of a flush"). The runs were made in clean clones, where
   the lock check is not applicable, so its line is left out.
 * ``release_signoff.txt``: the check, figure and verdict lines of the release runs of both
   levels (``signoff run --release``), which compare the locked limits and the recorded figures;
@@ -26,8 +26,8 @@ not applicable, and ``signoff lock`` in the working checkout passed instead.
   |PASS|FAIL|N/A|figures|SIGNOFF)'``, each headed by a line that names the command, commit and
   start time, and followed by the exit line that the recipe appends to that level's log.
 * ``frozen_timing.txt``, ``frozen_ir.txt``, ``frozen_power.txt`` and their ``eco_`` and
-  ``compact_`` twins: written by ``make views`` (``flow/views_summary.tcl``) on the build of the
-  layouts of ``e50a10d``, after the frozen and compact recording runs, and the ECO's summaries by
-  ``make views-eco`` after its own run had ended. The timing summary comes from the timer's read-back of each
+  ``compact_`` twins: written by ``make views-final``, ``make views-eco`` and ``make
+  views-compact`` (``flow/views_summary.tcl``) on the build of the layouts of ``0fac73e``, each
+  after that level's recording run had ended. The timing summary comes from the timer's read-back of each
   database's netlist, SPEF and plain SDC; the IR and power summaries come from that level's
   sign-off report.
