@@ -142,10 +142,41 @@ TT and FF, on extracted wires. The DRC count is the router's.
      - 0
      - 20,650 (at the floorplan)
      - ``2026-12-23-reset-order.rst``
+   * - Frozen layout of the RTL of ``0fac73e``, stale acknowledge rule
+     - ``0fac73e``
+     - GDS, whole sign-off
+     - 117,416 / 129,258 routed
+     - +21.8 / 0
+     - +4.7 (FF)
+     - 60 tracks on 59 gcell edges, none short of tracks
+     - 0
+     - 19,718 (at the floorplan)
+     - ``2026-12-24-second-reset.rst``
+   * - ECO through the kit update on that frozen layout
+     - ``ff9cad4`` (RTL and scripts of ``0fac73e``)
+     - GDS, whole sign-off
+     - no synthesis / 129,363 routed
+     - +8.8 / 0
+     - +4.3 (FF)
+     - routing kept, 116,950 nets routed again
+     - 0
+     - no synthesis
+     - ``2026-12-24-second-reset.rst``
+   * - Compact derivative of the RTL of ``0fac73e``
+     - ``0fac73e``
+     - GDS, whole sign-off
+     - 116,616 / 127,118 routed
+     - +24.1 / 0
+     - +6.2 (FF)
+     - 4 tracks on 4 gcell edges, none short of tracks
+     - 0
+     - 20,661 (at the floorplan)
+     - ``2026-12-24-second-reset.rst``
 
 The whole sign-off's figures are in ``signoff.csv``, which ``signoff run --record`` writes.
 Synthesis-only trials are in ``2026-12-21-unit-synthesis.rst`` and ``2026-12-21-k-choice.rst``, and
 the mutation runs in ``2026-12-21-mutants.rst``. The M4 marker beside the staging macros is
 settled in ``2026-12-22-grid-marker.rst``, and the release runs on the current bench, with the
 one ``make release`` over the three levels, are in ``2026-12-22-release.rst``. The layouts of the
-RTL of ``e50a10d``, with its core reset order, are in ``2026-12-23-reset-order.rst``.
+RTL of ``e50a10d``, with its core reset order, are in ``2026-12-23-reset-order.rst``, and those
+of the RTL of ``0fac73e``, with the stale acknowledge rule, in ``2026-12-24-second-reset.rst``.

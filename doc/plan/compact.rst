@@ -83,7 +83,7 @@ Cells at the floorplan              20,642
 The cells fill 62.5% of the free rows at the floorplan, against 48% in release 1.0, and the
 outline implies 65.4% utilization with the macros counted over the whole core. Release 1.0
 added about 6% of cell area in the tree, hold and repair cells, which gives about 66% routed
-(the routed layout holds 21,700 um2, 65.7% of the free rows).
+(the routed layout of the RTL frozen at ``0fac73e`` holds 21,722 um2, 65.8% of the free rows).
 The placement density is 0.70, which leaves those cells about 7 points.
 
 Power grid

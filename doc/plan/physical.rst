@@ -185,11 +185,10 @@ Core at 53% starting utilization         298.296 x 184.680 um (55,089 um2)
 Die, 1.6:1 with a 2 um margin            302.400 x 189.000 um
 =======================================  ============================================
 
-The routed layout holds 146,185 standard cells, 22,226 um2 and 57.6% of the core with the
-macros. Of the growth from placement, about 2,700 cells are the clock trees and about 19,800 are
-hold buffers. Of the 15,746 hold buffers that the repair after the tree inserted, 73% drive a
-scan input directly, because a flop's output runs to the next flop's scan input with little
-delay.
+The routed layout of the RTL frozen at ``0fac73e`` holds 129,258 standard cells, 20,868 um2 and
+55.1% of the core with the macros, 3,029 of the cells hold buffers. The first routed layout held
+19,777 hold buffers, most of them on scan inputs, until the repair was moved to its cause (run
+record "Hold repair at its cause").
 
 Sustained throughput
 ~~~~~~~~~~~~~~~~~~~~
